@@ -1,0 +1,91 @@
+// Texel inputs, hidden activations, the lane broadcast and the accumulator shadow.
+module ntd_act_regs #(
+    parameter int COPIES = 4
+) (
+    input  logic         clk,
+
+    // TEXEL INPUTS
+    input  logic         tex_take,
+    input  logic [191:0] tex_data,
+
+    // BROADCAST SELECT
+    input  logic [1:0]   select_layer,
+    input  logic [4:0]   select_input,
+    output logic [8*COPIES-1:0] activation,
+
+    // HIDDEN WRITE
+    input  logic         hidden_write,
+    input  logic [3:0]   hidden_pair,
+    input  logic [15:0]  hidden_bytes,
+    output logic [47:0]  result_low,
+
+    // SHADOW
+    input  logic         shadow_load,
+    input  logic [767:0] shadow_source,
+    output logic [47:0]  shadow_pair
+);
+
+    logic [7:0]  input_byte  [24];
+    logic [7:0]  input_table [32];
+    logic [7:0]  hidden      [32];
+    logic [23:0] shadow      [32];
+    logic [7:0]  selected;
+
+    // TEXEL INPUTS
+    for (genvar i = 0; i < 24; i++) begin : g_input
+        always_ff @(posedge clk) begin
+            if (tex_take) begin
+                input_byte[i] <= tex_data[8*i +: 8];
+            end
+        end
+
+        assign input_table[i] = input_byte[i];
+    end
+
+    for (genvar i = 24; i < 32; i++) begin : g_input_pad
+        assign input_table[i] = 8'd0;
+    end
+
+    // BROADCAST
+    always_comb begin
+        if (select_layer == 2'd1) begin
+            selected = input_table[select_input];
+        end else begin
+            selected = hidden[select_input];
+        end
+    end
+
+    // One copy for each block of eight lanes keeps the broadcast fan-out low.
+    for (genvar c = 0; c < COPIES; c++) begin : g_copy
+        always_ff @(posedge clk) begin
+            activation[8*c +: 8] <= selected;
+        end
+    end
+
+    // HIDDEN BYTES
+    for (genvar k = 0; k < 16; k++) begin : g_hidden
+        always_ff @(posedge clk) begin
+            if (hidden_write && hidden_pair == 4'(k)) begin
+                hidden[2*k]   <= hidden_bytes[7:0];
+                hidden[2*k+1] <= hidden_bytes[15:8];
+            end
+        end
+    end
+
+    assign result_low = {hidden[5], hidden[4], hidden[3], hidden[2], hidden[1], hidden[0]};
+
+    // SHADOW
+    // The shadow rotates by two every cycle it is not loaded, so only entries 0 and 1 feed the requantizer.
+    for (genvar e = 0; e < 32; e++) begin : g_shadow
+        always_ff @(posedge clk) begin
+            if (shadow_load) begin
+                shadow[e] <= shadow_source[24*e +: 24];
+            end else begin
+                shadow[e] <= shadow[(e+2) % 32];
+            end
+        end
+    end
+
+    assign shadow_pair = {shadow[1], shadow[0]};
+
+endmodule

@@ -1,0 +1,16 @@
+// Integrated clock gate of the kit, with its test enable on scan_en.
+module ntd_clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic scan_en,
+    output logic gated_clock
+);
+
+    ICGx1_ASAP7_75t_R u_cell (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (scan_en),
+        .GCLK (gated_clock)
+    );
+
+endmodule
