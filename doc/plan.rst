@@ -1,0 +1,641 @@
+Bandura-NTD plan
+================
+
+Bandura-NTD is the neural texture decoder of one shader core. For each
+texel request it picks one fine and one coarse latent, adds eight
+positional features and runs a 24-32-32-8 INT8 network, which returns
+eight INT8 channels with the request's tag. The block runs at 1.41 GHz
+(709 ps) in the ASAP7 kit, timed at SS (0.63 V, 100 C) with 5% OCV and
+closed for hold at FF as well.
+
+Twelve identical compute tiles (``ntd_tile``) run the network, one texel
+a tile. They stand in four columns above a south strip, which holds the
+ports, the latent buffer, the weight store, the wave control and the
+result collector. The tile is hardened once and placed twelve times
+under the top (``ntd_top``).
+
+What is seen at the ports, the packet formats, the arithmetic, the
+ordering rules, reset behaviour and the tile's ports and schedule are
+given in the interface specification. This plan says how the design
+meets it and how it is laid out. Every figure marked (est.) is a planning
+estimate, and the note beside it says which run replaces it.
+
+Data flow
+---------
+
+A texel request takes this path:
+
+* The intake accepts it, decodes it and gives it a sequence number.
+* The sampler hashes pixel x, y and frame and selects one fine and one
+  coarse latent.
+* The latent buffer reads both latents in one cycle.
+* The feature unit forms the eight positional features and the 24-byte
+  input vector.
+* The vector waits in its weight set's queue until the wave control puts
+  it into a wave and gives it a tile slot.
+* The dispatch sends the vector up its column's texel bus to its tile.
+* The weight store streams the set's rows and biases up all four columns
+  together. Each tile runs the three layers on its own vector.
+* The tile's result comes down its column's result bus into the
+  collector, which sends results in request order.
+
+Configuration packets (weight beats, bias and shift writes, latent loads)
+enter through the same request port and are applied in request order, so
+a texel sees exactly the configuration accepted before it.
+
+Strip units
+-----------
+
+Intake
+~~~~~~
+
+``ntd_req_intake`` takes at most one request a cycle and decodes its kind.
+Texel requests get an 8-bit sequence number that wraps, which fixes the
+result order and the wave rule. A configuration packet or texel that an
+ordering rule blocks stays at the head with ``req_ready`` low, and nothing
+behind it passes. The intake tracks, for each weight set, the texels that
+have not yet read their last weight row, and for the latent buffer, the
+texels that have not yet read it and whether a load is armed and for which
+grid. These counts and flags are all that the ordering rules need (see the
+interface specification, section Ordering rules).
+
+Configuration writes reach the weight store along the same path as the
+preload hint of a texel accepted after them, so that texel never sees the
+old value.
+
+Sample selection
+~~~~~~~~~~~~~~~~
+
+``ntd_sample`` computes the hash and the per-axis selection of the
+interface specification, section Sample selection, in two stages. The
+first forms ``m``, the multiply by 37 (two adds of shifted terms) and
+``h``. The second compares the fractions, clamps the indices and forms the
+fine bank and address and the coarse address.
+
+Latent buffer
+~~~~~~~~~~~~~
+
+``ntd_latent_buf`` holds the fine grid in four ``fakeram_256x64`` banks and
+each coarse region in one more. The bank and address maps are those of the
+interface specification, section Sample selection. Each texel reads one
+fine bank and its region's coarse memory in the same cycle, and the read
+data is registered beside the memories before the bank select.
+
+Fill beats are written while a load is armed. A fine beat holds two
+latents with x = 2k and 2k + 1, which fall in banks ``{y[0], 0}`` and
+``{y[0], 1}`` at the same address, so both are written in one cycle. A
+coarse beat holds two latents of one memory. The lower one is written at
+once and the upper one is held in a register and written in the next
+cycle, during which ``fill_ready`` is low.
+
+Features
+~~~~~~~~
+
+``ntd_features`` forms the four u and four v features from the fine
+fractions and assembles the 24-byte vector (fine channels, coarse
+channels, features) in one stage.
+
+Wave queue and control
+~~~~~~~~~~~~~~~~~~~~~~
+
+Vectors wait in two queues, one for each weight set, each of 12 entries
+(vector, tag and sequence number). ``ntd_wave_ctrl`` forms a wave from the
+oldest queued texel and up to 11 more texels of its set in request order,
+passing over at most 12 texels of the other set. We call this the wave
+rule. Because every wave holds the oldest waiting texel, the texel that
+the collector must send next is either in a wave already or is the oldest
+in the queues, which the next wave takes. The collector can therefore
+always drain in request order.
+
+A wave starts when the tiles are free and one of the collector's three
+wave buffers is free for its results. Slots are given in request order,
+slot 0 first, and map to tiles as follows.
+
+====  ======  ===  ====  ======  ===  ====  ======  ===
+Slot  Column  Row  Slot  Column  Row  Slot  Column  Row
+====  ======  ===  ====  ======  ===  ====  ======  ===
+0     c0      r0   4     c0      r1   8     c0      r2
+1     c1      r0   5     c1      r1   9     c1      r2
+2     c2      r0   6     c2      r1   10    c0      r3
+3     c3      r0   7     c3      r1   11    c1      r3
+====  ======  ===  ====  ======  ===  ====  ======  ===
+
+The bottom row fills first, so a short wave uses the tiles nearest the
+strip and returns soonest.
+
+Weight store
+~~~~~~~~~~~~
+
+``ntd_weight_store`` holds each set's network in one ``fakeram7_64x256``,
+with the row map of the interface specification, section Weight rows and
+the network. Biases (72 signed 12-bit values) and shifts (three 5-bit
+values) of both sets are flip-flops. For a wave it reads one row a cycle
+in the tile schedule and sends it, with its layer, input index, first and
+last flags and shift, to the four column bases together.
+
+The weight memory has one write enable for all 256 bits. A weight beat is
+therefore a read-modify-write: the row is read, the beat's 64-bit quarter
+is merged into the registered read data, and the row is written back, two
+memory accesses a beat. The intake holds the beat until every earlier
+texel of that set has read its last row, so the memory is idle and each
+beat takes effect alone.
+
+Biases travel beside the rows on a sideband of four biases a cycle, so a
+layer's 32 biases take 8 beats. We send each layer's biases during the
+layer before it, after that layer's first row, and the next wave's layer 1
+biases during layer 3. The timing rules are in the interface
+specification, section Tile schedule. The next wave's set must be fixed
+8 cycles before the tiles are free. If the wave control chooses it later,
+the wave starts 8 cycles late. For an idle block the layer 1 biases load
+as soon as the intake accepts the first texel, during the front end.
+
+Dispatch and column bases
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ntd_dispatch`` puts each vector on its column's texel bus with
+``tex_in_hops`` set to the tile row and ``tex_in_slot`` set to the wave
+buffer (2 bits) and slot (4 bits). The next wave's vectors go out after
+the current wave's layer 1 has passed their tiles and before the next
+wave's first row.
+
+Each column has a base in the strip, right under the column's tile pins.
+It holds one register group for the row bus, the texel bus, the result
+bus and the column reset, so every net into the bottom tile starts at a
+register a few microns away.
+
+Result collector
+~~~~~~~~~~~~~~~~
+
+``ntd_result`` has three wave buffers of 12 entries (36 in all). An entry
+holds the eight channels, the tag and the sequence number, and is
+addressed by the slot that the tile echoes. Each entry belongs to one
+column, so each column's bus writes its own entries and four results can
+land in one cycle. The collector sends the entry with the next sequence
+number when it is filled, which keeps request order across waves of both
+sets. The output register drives ``res_valid``, ``res_data`` and
+``res_tag``.
+
+Three buffers are needed for interleaved sets. A wave's last result
+arrives about 110 cycles after its first row (est., far tile). With sets
+alternating, wave A starts at S and wave B at S + 96, and A's results wait
+behind B's until about S + 206. Wave C would start at S + 192, so it needs
+a third buffer.
+
+Reset and wrappers
+~~~~~~~~~~~~~~~~~~
+
+``ntd_reset`` synchronizes ``rst_n`` and drives the strip's reset and each
+column base's ``rst_in_n`` (see Reset below). Memories, clock gates and
+synchronizers sit behind the wrappers ``ntd_sram_256x64``,
+``ntd_sram_64x256``, ``ntd_clock_gate`` and ``ntd_sync``.
+
+Tile
+----
+
+The tile has ``LANES`` multiply-accumulate lanes (32 as built, 16 also
+supported). It follows the schedule that arrives with the rows and needs
+no program of its own.
+
+* ``ntd_tile_io`` registers each northbound bus once (row, texel and
+  reset) and drives it north. A texel vector with hop count zero is taken
+  and not passed on. The southbound result register takes the tile's own
+  result when it has one, or else the result from the north. The tile's
+  internal reset comes from its registered reset.
+* ``ntd_lane`` is an 8 x 8 signed multiplier with a product register,
+  followed by a 24-bit accumulate in one cycle. On the first input of a
+  layer the other operand is the lane's bias shifted left by 6, otherwise
+  the accumulator. The row register in ``ntd_tile_io`` feeds the weights
+  to all lanes. With 16 lanes each lane owns two accumulators.
+* ``ntd_act_regs`` holds the texel's 24 input bytes, the 32 hidden bytes
+  of the layer in progress, the shadow copy of the accumulators taken
+  after a layer's last accumulate, and the register that broadcasts the
+  selected input to every lane.
+* ``ntd_requant`` rounds half up on the layer's shift, applies ReLU on the
+  hidden layers and saturates to INT8, two outputs a cycle from the shadow
+  copy. Output i of a hidden layer is ready for the row at offset 5 + i
+  after the layer's last row. The eight outputs of layer 3 form the
+  result.
+* ``ntd_tile_ctrl`` decodes the row fields, tracks whether the tile holds
+  a vector for the wave, latches the shift and drives the clock gates.
+
+Clock gating covers the multipliers and accumulators only, in groups of
+eight lanes. Lanes 8 to 31 are gated in layer 3, and every lane is gated
+when the tile has no vector or no row is running. The bias registers stay
+on the ungated clock, because they load the next layer's biases while
+their lane is gated.
+
+The tile's registers, which set its area and its scan chains (est., the
+first synthesis gives the count):
+
+=========================  ==========================  ============
+Unit                       Registers                   Flip-flops
+=========================  ==========================  ============
+``ntd_tile_io``            row, texel, reset, result   597
+``ntd_lane`` x 32          product 16, accumulator     1,664
+                           24, bias 12
+``ntd_act_regs``           inputs, hidden, shadow,     1,224
+                           broadcast
+``ntd_requant``            two rounding stages,        about 130
+                           result and slot
+``ntd_tile_ctrl``          schedule, shift, slot,      about 60
+                           gate enables
+Total                                                  about 3,700
+=========================  ==========================  ============
+
+Schedule and throughput
+-----------------------
+
+A layer takes one row a cycle for each input, times ``32 / LANES`` for
+layers with 32 outputs. The rows of one wave reach every tile in the same
+schedule, one cycle later for each tile further north (see the interface
+specification, section Tile schedule). With 32 lanes a wave occupies the
+tiles for
+
+  24 (layer 1) + 4 (gap) + 32 (layer 2) + 4 (gap) + 32 (layer 3) = 96
+  cycles.
+
+The gaps give the requantizer time to produce the first outputs of a
+layer before the next layer reads them. Layer 3 has 8 outputs packed four
+inputs a row, so it takes 32 cycles with lanes 0 to 7 busy. The next wave's
+first row follows the last row of layer 3 at once. A full wave of 12
+texels every 96 cycles gives one texel per 8 cycles, for one set or for
+alternating sets.
+
+With 16 lanes, rows of layers 1 and 2 are sent twice:
+
+  48 + 4 + 64 + 4 + 32 = 152 cycles a wave, about 12.7 cycles a texel.
+
+That size also adds 56 cycles to every texel's latency (about 171 cycles
+for slot 0, est.), so it misses the latency limit of the interface
+specification, section Results. We keep 32 lanes unless the first
+synthesis shows the tile cannot fit.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+A lone texel into an idle block, in cycles from the request transfer to
+the result transfer with ``res_ready`` high (est., until the top bench's
+latency run measures it):
+
+=============================================  ======  ==========
+Stage                                          Slot 0  Far tile
+                                               c0 r0   c0 r3
+=============================================  ======  ==========
+Intake and decode                              2       2
+Hash, sample selection, address                2       2
+Latent memory read, bank select                2       2
+Features and vector                            1       1
+Dispatch to the tile                           2       5
+Three layers, two gaps, last accumulate        97      97
+Requantize (two a cycle), result register      5       5
+Result bus to the strip                        2       5
+Collector and output register                  2       2
+Total                                          115     121
+=============================================  ======  ==========
+
+The far tile adds three hops up and three down and still leaves 7 cycles
+under the limit. The row path from the weight store (memory read, trunk
+and column base) is shorter than the texel path, so the first row can be
+issued before the vector reaches its tile. The 8 layer 1 bias beats fit in
+the 9 cycles of the front end.
+
+Results on a column's bus
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile in row n gets its rows n cycles after the bottom tile and its
+result travels n hops further south, so its result reaches the strip 2n
+cycles after the bottom tile's. Results of one column therefore arrive at
+least two cycles apart, and a tile never has its own result and one from
+the north in the same cycle.
+
+Ordering and hazards
+--------------------
+
+The rules and their outcomes are in the interface specification, section
+Ordering rules. Each is met at the intake, by holding the head:
+
+* A weight, bias or shift write to set s waits until the per-set count of
+  texels that have not read their last row is zero. Texels of the other
+  set use the other memory and are not held.
+* A latent load waits until no load is armed and every earlier texel has
+  read the latent buffer. Once armed, a texel that reads the grid under
+  load waits until the load's last beat is written. Texels of the other
+  coarse region go on.
+* A load of grid 3 is accepted and arms nothing.
+* A wave starts only with a wave buffer reserved, so results wait while
+  ``res_ready`` is low and texels are still accepted until the queues are
+  full.
+
+Memories
+--------
+
+========================  ======  ===============  =========================
+Macro                     Number  Size (um)        Content
+========================  ======  ===============  =========================
+``fakeram_256x64``        4       16.72 x 42.0     fine grid banks 0 to 3
+``fakeram_256x64``        2       16.72 x 42.0     coarse regions 0 and 1
+``fakeram7_64x256``       2       33.25 x 46.8     weight sets 0 and 1
+========================  ======  ===============  =========================
+
+Both macros register their read data, which is valid the cycle after the
+address, and have their pins on M4 on one vertical edge. The kit gives
+them a typical view only, so their timing figures below are estimates.
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+All sizes are estimates that the first synthesis of each level replaces.
+
+* Tile. We assume an average cell of about 0.125 um2 (est., about 15%
+  scan flip-flops at 0.36 um2 and logic cells near 0.084 um2). 25,000
+  cells take about 3,125 um2, and 4,735 um2 at 66% utilization. At 2:1 the
+  height is the square root of 4,735 / 2, about 48.6 um, which is exactly
+  180 rows of 0.27 um. The width is 97.2 um, 1,800 sites and 2,025 M5
+  tracks.
+* Channels. 8 um between tiles, between the strip and the bottom row,
+  under the notch and along the north edge.
+* Core width. Four columns and three channels: 4 x 97.2 + 3 x 8 =
+  412.8 um.
+* Strip. The SRAMs take 6 x 16.72 x 42 + 2 x 33.25 x 46.8 = 7,325 um2.
+  The strip's 30,000 cells (est.) are register-heavy (queues, collector,
+  biases of both sets, column bases) and take about 8,000 um2 (est.),
+  13,300 um2 at 60%. The height is (13,300 + 7,325) / 412.8, about 50 um,
+  and the keep-outs on the SRAM pin sides bring it to about 52 um. The
+  weight SRAM (46.8 um) sets the least height, so a smaller cell area
+  lowers the strip's utilization rather than its height.
+* Core height. Strip, channel, four tile rows with three channels, and the
+  north channel: 52 + 8 + 4 x 48.6 + 3 x 8 + 8 = 286.4 um.
+* Notch. The east half of the core above the channel over row r1:
+  412.8 / 2 = 206.4 um wide, and 286.4 - (52 + 8 + 2 x 48.6 + 8 + 8) =
+  113.2 um high. Half of the channel between c1 and c2, 4 um, stays beside
+  c1 r2 and c1 r3.
+* Block area. 412.8 x 286.4 - 206.4 x 113.2, about 94,900 um2.
+
+Layout
+~~~~~~
+
+::
+
+    +-----------+-----------+
+    |   c0 r3   |   c1 r3   |
+    +-----------+-----------+
+    |   c0 r2   |   c1 r2   |   notch: texture L1, filter
+    +-----------+-----------+- req, fill pins on M7 +
+    |   c0 r1   |   c1 r1   |   c2 r1   |   c3 r1   |
+    +-----------+-----------+-----------+-----------+
+    |   c0 r0   |   c1 r0   |   c2 r0   |   c3 r0   |
+    +-----------+-----------+-----------+-----------+
+    |   collector,  | weight SRAMs, | latent SRAMs, |
+    |     reset     |  row register |     intake    |
+    +-----------------------------------------------+
+      res_*, clk, rst_n and scan pins on the south edge
+
+* All twelve tiles are placed R0. Tiles in a column share x, so each
+  tile-to-tile net crosses its channel as one straight M5 wire with no
+  buffer.
+* The weight SRAMs sit at the middle of the strip, facing each other
+  (MY on the west, R0 on the east) with the row register between them.
+  The row trunk runs east and west over the SRAMs (which block M1 to M4)
+  to the column bases.
+* The latent SRAMs sit in the east half under the short columns, in pairs
+  with their pin edges facing the logic between them. The intake, sampler
+  and features sit there too, close to the request and fill wires.
+* The dispatch spreads along the strip under the column bases. The
+  collector and the reset logic sit in the west half near their south edge
+  pins.
+* SRAMs are placed R0 or MY only, with a keep-out on the pin side. Logic
+  gaps between SRAMs are at least 18 um.
+* Request and fill wires come down from the notch edge on M7 over the short
+  columns, with port buffers in the channel under the notch and repeaters
+  in the channel between rows r0 and r1.
+* The stock tap command leaves rows under 14 um beside macros without
+  taps, which covers the 8 um channels and narrow gaps beside SRAMs. Taps
+  there are placed by script, and the top's clock and repeater buffers sit
+  mainly where channels cross.
+* Routing layers are M1 to M6 in the tile and M1 to M7 at the top. M8 and
+  M9 carry power only.
+
+Tile pins
+~~~~~~~~~
+
+Tile pins are on M5. Northbound inputs and ``res_out_*`` are on the south
+edge, and their outputs and ``res_in_*`` on the north edge at the same x.
+``clk`` is at the middle of the south edge, with the scan pins beside it.
+
+==============  ===========  ===========
+Bus             North edge   South edge
+==============  ===========  ===========
+Row             324          324
+Texel           201          201
+Result          71           71
+Reset           1            1
+Clock, scan     0            10
+Total           597          607
+==============  ===========  ===========
+
+The edge is 97.2 um, 2,025 M5 tracks at 48 nm, so the pins use under a
+third of the tracks. That leaves room to skip the M5 strap tracks and to
+place each weight byte over the lanes that use it.
+
+Clocking
+--------
+
+``clk`` is the only clock. In scan shift it runs at up to 100 MHz with
+``scan_en`` high.
+
+The tile builds its own tree from its clock pin. At the top, ``clk``
+enters at the middle of the south edge. A balanced trunk feeds two spines,
+one in the channel between c0 and c1 and one between c2 and c3, each
+about 105 um from the entry. Each spine feeds its two columns' tile clock
+pins through the channels under the tile rows, 52.6 um to each side. The
+strip's flip-flops and SRAMs get a conventional tree balanced to the
+tiles' internal insertion.
+
+* Tile clock pins are matched within 20 ps at every corner, because hold
+  on each tile hop rests on that match.
+* Skew is at most 120 ps and insertion delay at the registers at most
+  640 ps, both measured flat.
+
+Reset
+-----
+
+``rst_n`` enters as data through three flip-flops of ``ntd_sync`` with no
+asynchronous clear, and a fourth flip-flop applies the strip's synchronous
+reset. No register in the block has an asynchronous clear or set. The
+third stage also gates ``req_ready``, ``fill_ready`` and ``res_valid``
+after their registers, one cycle before the fourth flip-flop applies
+reset. They are therefore low in every cycle whose closing edge applies
+reset, and they stay low while reset is applied.
+
+Each column base registers the strip's reset once into ``rst_in_n`` of its
+bottom tile, and each tile registers it once more for itself and the tile
+above. The column reset thus travels north one tile per cycle, behind the
+strip's. Rows and texels take the same register chain, so nothing that
+the strip sends after reset overtakes it, and every tile leaves reset
+before any row or texel reaches it. The column bases' result registers
+and the collector are reset with the strip.
+
+The minimum low time of ``rst_n`` is 4 cycles. It follows from three
+facts:
+
+* ``rst_n`` is asynchronous, so the rising edge next to each of its
+  transitions may fall in the first stage's setup and hold window. Two
+  rising edges inside the low time guarantee one clean sample, and a low
+  time of L cycles gives at least L - 1. The applied reset then lasts
+  at least L - 1 cycles in the strip and in every tile.
+* Every register with a reset clears in one applied cycle. The gate on
+  the handshake outputs opens one cycle before reset ends, so by then the
+  port registers must have been reset once already, which takes a second
+  applied cycle.
+* The result bus runs south against the reset. The bottom tile's logic is
+  reset two cycles after the strip's (the column base register, then the
+  tile's own), so a result that it sent just before its reset reaches the
+  column base two cycles after the strip's reset began. The strip's
+  result registers must still be in reset then, which takes three applied
+  cycles. Between tiles the step is one cycle, and two would do.
+
+Three applied cycles need three clean samples, hence 4 cycles of low
+time.
+
+Scan
+----
+
+Scan flip-flops are ``SDFH`` cells, which have only an inverted output,
+so chains may invert. The tile has four chains. The top stitches 16
+chains, each of three tile chains and one strip segment. The top RTL
+states which tile chains form each top chain, and the layout stitches the
+strip segments by location.
+
+* The tiles hold about 44,000 flip-flops (12 x 3,700) and the strip about
+  14,000 (est.), so a chain holds about 3,600 (est., the stitched netlist
+  gives the figure).
+* Every clock gate has its test enable on ``scan_en``, so gated lanes
+  shift too.
+* In functional use ``scan_en`` is 0, and the timing of each mode holds
+  it at its value by case analysis.
+
+Power grid
+----------
+
+The tile has M1 and M2 rails under the cell rows and M5 and M6 straps,
+with its supply pins on M6. The top has its own rails and straps in the
+strip, and M8 and M9 straps over the whole block, with via stacks down to
+the tiles' M6 pins and to the strip's grid.
+
+The static drop of 3% a rail is shared between the levels, because their
+drops add. The tile takes 1% and the top 2%. The top's drop check counts
+each SRAM at its listed power and each tile at the power of the tile's
+own sign-off run, applied at the tile's supply pins.
+
+===================  ======  ===========  ========================
+Load                 Number  Each (mW)    Source
+===================  ======  ===========  ========================
+``fakeram_256x64``   6       2.0          listed in the limits
+``fakeram7_64x256``  2       2.5          listed in the limits
+``ntd_tile``         12      not yet      tile's own sign-off run
+===================  ======  ===========  ========================
+
+The tile's figure goes into this table when its first full sign-off run
+gives it.
+
+Timing budgets
+--------------
+
+All at SS, within 709 ps less the setup uncertainty.
+
+==================  ===========  ==============================================
+Path                Budget       Plan
+==================  ===========  ==============================================
+Lane multiply       one cycle    row register and broadcast input register to
+                                 product register
+Lane accumulate     one cycle    24-bit add with the bias-load select
+Request and fill    425 ps       709 less the 284 ps input delay (60%), two
+                                 tile heights on M7 to the first register,
+                                 about 220 ps (est.)
+Results             354 ps       709 less the 355 ps output delay, output
+                                 register at the pin
+SRAM read           one cycle    218 ps clock to output, 240 ps with the 10%
+                                 derate of a typical-only view (est.), register
+                                 beside the memory
+Row trunk           one cycle    about 160 um each way to the middle of the
+                                 outer column bases and 206 um to their far
+                                 pins, about 300 ps (est.)
+Tile hop            one cycle    register, pin, 8 um of M5, pin, register
+==================  ===========  ==============================================
+
+``req_ready`` and ``fill_ready`` leave through the same 425 ps window as
+the request inputs, and ``res_ready`` enters through the 354 ps of the
+result port.
+
+The tile hop has little wire, so its hold rests on the clock. At FF the
+launching register's clock to output plus the wire, less the capturing
+register's hold, must exceed the 20 ps clock-pin match plus the 8 ps hold
+uncertainty. In flat timing the 5% derates act on the tile's internal
+tree, which the two tiles do not share, so we keep that tree short. Any
+hold buffer goes inside the tile behind its input pin, never in the
+channel. The tile's port delays are derived from this budget in its
+constraints.
+
+Verification
+------------
+
+The interface specification and a bit-exact SystemVerilog reference model
+come first. The model covers the hash, the selection with clamping, the
+features and the network arithmetic, and tracks configuration and latent
+state in acceptance order. Directed cases check the model against values
+worked by hand from the specification.
+
+The top testbench is self-checking, written from the specification by an
+engineer other than the RTL's author, and checks every result's tag and
+data in order. Its runs:
+
+================  ==============================================================
+Run               Checks
+================  ==============================================================
+workload          sustained texels of one set with a random network and
+                  latents, prints ``FIGURE texel_interval_cycles`` and gives
+                  the activity for power
+latency           lone texels into an idle block, prints
+                  ``FIGURE latency_cycles`` and reports the worst slot of a
+                  full wave
+reload            a network loaded into the other set while texels run, texels
+                  between quarter beats of one row, a single-quarter update,
+                  bias and shift writes between texels
+latents           a fine load, coarse loads of both regions with ``fill_valid``
+                  held high, a second load right after the first, fill beats
+                  with no load armed
+alternate         strictly alternating sets (interval measured), and the
+                  pattern A1, B1 to B13, A2
+backpressure      long and random stretches of ``res_ready`` low
+reset             ``rst_n`` falling at any time within a period during each
+                  handshake, mid-traffic resets, minimum length, an access in
+                  the first ready cycle, contents kept after an idle reset
+shifts            shifts 0, 23 and 31, saturation both ways, ReLU, bias extremes
+random            a random mix of every packet kind with random handshake timing
+================  ==============================================================
+
+The tile has its own testbench, which plays the strip's part. Its runs
+cover back-to-back waves whose layers have different biases, an idle
+start, a wave in which the tile gets no vector, result traffic from the
+north, the pass-through of every bus, shift and saturation extremes and
+reset in mid-wave.
+
+Mutants run in CI once both benches pass, and coverage from RTL freeze.
+A surviving mutant is answered with a better test. CI also runs the early
+sign-off checks of each level and the flow at full size through detailed
+routing.
+
+Sign-off
+~~~~~~~~
+
+The tile is signed off alone and then the top, with each tile as a
+hardened block. Both levels run the sign-off command's whole set of
+checks. Our own scripts add a scan shift simulation through every chain,
+a short four-state simulation in which no control output is unknown after
+reset, flat timing across both levels, the straight-crossing check of
+every tile-to-tile net, and the floorplan check of utilization, keep-outs,
+pin sides, macro orientation, chains and routing layers. Until a level
+passes, each miss stands in the pending list with its figure.
