@@ -1,0 +1,25 @@
+// Reset synchronizer and the strip's synchronous reset.
+module ntd_reset (
+    input  logic clk,
+    input  logic rst_n,
+    output logic port_enable,     // low while reset is about to act or acts
+    output logic reset            // synchronous, active high
+);
+
+    logic synced_n;
+
+    ntd_sync u_sync (
+        .clk      (clk),
+        .data_in  (rst_n),
+        .data_out (synced_n)
+    );
+
+    // The third stage gates the handshake outputs one cycle before the fourth
+    // flop applies reset, so no transfer completes at the edge that resets.
+    assign port_enable = synced_n;
+
+    always_ff @(posedge clk) begin
+        reset <= !synced_n;
+    end
+
+endmodule

@@ -1,0 +1,53 @@
+// Queue of texel vectors of one weight set, in request order.
+module ntd_wave_queue #(
+    parameter int DEPTH = 12,
+    parameter int WIDTH = 210
+) (
+    input  logic             clk,
+    input  logic             reset,
+    input  logic             push,
+    input  logic [WIDTH-1:0] push_data,
+    input  logic             pop,
+    output logic [WIDTH-1:0] head_data,
+    output logic [3:0]       count
+);
+
+    logic [WIDTH-1:0] entry [DEPTH];
+    logic [3:0]       write_pointer;
+    logic [3:0]       read_pointer;
+
+    // POINTERS
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            write_pointer <= 4'd0;
+            read_pointer  <= 4'd0;
+            count         <= 4'd0;
+        end else begin
+            if (push) begin
+                write_pointer <= (write_pointer == 4'(DEPTH - 1)) ? 4'd0 : write_pointer + 4'd1;
+            end
+            if (pop) begin
+                read_pointer <= (read_pointer == 4'(DEPTH - 1)) ? 4'd0 : read_pointer + 4'd1;
+            end
+            count <= count + 4'(push) - 4'(pop);
+        end
+    end
+
+    // STORAGE
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < DEPTH; i++) begin
+            if (push && write_pointer == 4'(i)) begin
+                entry[i] <= push_data;
+            end
+        end
+    end
+
+    assign head_data = entry[read_pointer];
+
+    overflow : assert property (@(posedge clk) disable iff (reset) !(push && !pop && count == 4'(DEPTH)))
+        else $error("push into a full texel queue");
+
+    underflow : assert property (@(posedge clk) disable iff (reset) !(pop && count == 4'd0))
+        else $error("pop from an empty texel queue");
+
+endmodule
