@@ -6,8 +6,9 @@ foreach vt {R L SL} {
 read_def $::env(RESULTS_DIR)/3_place.def
 
 # PLACEMENT PICTURE
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution 0.05 $::env(RESULTS_DIR)/tile_place.png
+# Cells, M5 straps and pins; rails and M6 straps would hide the cells.
+save_image -resolution 0.1 \
+    -display_option {Layers/M1 false} \
+    -display_option {Layers/M2 false} \
+    -display_option {Layers/M6 false} \
+    $::env(RESULTS_DIR)/tile_place.png

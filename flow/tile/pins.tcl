@@ -115,9 +115,11 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 
 # PLACEMENT
+# Each column gets two free tracks at least, so that every pin keeps an
+# empty track beside it for access from M4.
 set count [llength $order]
-if {$count > [llength $tracks]} {
-    error "pins: $count columns but [llength $tracks] free M5 tracks"
+if {2 * $count > [llength $tracks]} {
+    error "pins: $count columns need two free M5 tracks each, [llength $tracks] are free"
 }
 set south_y [expr {$pin_length / 2}]
 set north_y [expr {$die_height - $pin_length / 2}]
