@@ -48,3 +48,12 @@ close $summary
 report_checks -path_delay max -scenes ss -group_path_count 20 -fields {fanout capacitance slew} -digits 1 > $reports/${stage}_setup.txt
 report_checks -path_delay min -scenes ff -group_path_count 10 -digits 1 > $reports/${stage}_hold.txt
 report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_limits.txt
+
+# PORT PATHS
+# The hop budget splits each tile hop between two tiles, so the port paths
+# are shown apart at both corners.
+set ports $reports/${stage}_ports.txt
+report_checks -path_delay max -scenes ss -from [all_inputs -no_clocks] -format end -group_path_count 5 > $ports
+report_checks -path_delay max -scenes ss -to [all_outputs] -format end -group_path_count 5 >> $ports
+report_checks -path_delay min -scenes ff -from [all_inputs -no_clocks] -format end -group_path_count 5 >> $ports
+report_checks -path_delay min -scenes ff -to [all_outputs] -format end -group_path_count 5 >> $ports
