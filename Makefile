@@ -1,0 +1,68 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD := build
+PYTHON := python3
+PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
+export PLATFORM_DIR
+
+TILE_RTL := rtl/ntd_clock_gate.sv rtl/ntd_lane.sv rtl/ntd_act_regs.sv rtl/ntd_requant.sv \
+	rtl/ntd_tile_ctrl.sv rtl/ntd_tile_io.sv rtl/ntd_tile.sv
+TOP_RTL := $(filter-out $(TILE_RTL),$(wildcard rtl/*.sv)) $(TILE_RTL)
+
+include tools/tile.mk
+-include tools/top.mk
+-include tools/eqcheck.mk
+-include tools/gate.mk
+
+.PHONY: help ci lock bench mutants flow place early floorplan-check equivalence signoff handoff clean FORCE
+
+help:
+	@echo "make ci               the checks of every landing (the test command)"
+	@echo "make bench            both testbenches under sign-off's bench check"
+	@echo "make place            synthesis and placement of the tile, then the top"
+	@echo "make early            sign-off's early checks on each placed level"
+	@echo "make floorplan-check  placed designs against the floorplan and scan targets"
+	@echo "make equivalence      the last netlist of each level against its RTL"
+	@echo "make signoff          every level to GDS, then the whole sign-off"
+
+# SIGN-OFF GROUPS
+lock:
+	signoff lock
+
+bench:
+	signoff run signoff/ntd_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ntd_tile.bench
+	signoff run signoff/ntd_top.toml --only lock,design,bench --out $(BUILD)/signoff/ntd_top.bench
+
+mutants:
+	signoff run signoff/ntd_tile.toml --only mutants -j 8 --out $(BUILD)/signoff/ntd_tile.mutants
+	signoff run signoff/ntd_top.toml --only mutants -j 8 --out $(BUILD)/signoff/ntd_top.mutants
+
+# FLOW
+place: tile_place top_place
+
+flow: place
+
+early: tile_place top_place
+	signoff run signoff/ntd_tile.toml --early $(BUILD)/ntd_tile/3_place.def --out $(BUILD)/signoff/ntd_tile.early
+	signoff run signoff/ntd_top.toml --early $(BUILD)/ntd_top/3_place.def --out $(BUILD)/signoff/ntd_top.early
+
+floorplan-check: tile_place top_place
+	$(PYTHON) scripts/check_floorplan.py --level tile --def $(BUILD)/ntd_tile/3_place.def \
+		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+		--scripts $(wildcard flow/tile/*.tcl)
+	$(PYTHON) scripts/check_floorplan.py --level top --def $(BUILD)/ntd_top/3_place.def \
+		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+		$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BUILD)/ntd_tile/abstract/ntd_tile.lef \
+		--scripts $(wildcard flow/top/*.tcl)
+
+# LANDING CHECKS
+ci: lock bench mutants place early floorplan-check equivalence
+	@echo "CI PASS"
+
+clean:
+	rm -rf $(BUILD)/ntd_tile $(BUILD)/ntd_top $(BUILD)/signoff
+
+FORCE:

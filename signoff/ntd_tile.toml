@@ -1,0 +1,22 @@
+include = "signoff/ntd_tile.limits.toml"
+design = "designs/ntd_tile.json"
+
+[files]
+synth = "build/ntd_tile/1_synth.v"
+def = "build/ntd_tile/6_final.def"
+gds = "build/ntd_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ntd_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ntd_tile_shift.sdc"]
+
+# Scan flip-flops and chains are put in after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched after placement"

@@ -1,0 +1,47 @@
+include = "signoff/ntd_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/ntd_top/1_synth.v"
+def = "build/ntd_top/6_final.def"
+gds = "build/ntd_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ntd_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ntd_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "ntd_tile"
+lef = "build/ntd_tile/abstract/ntd_tile.lef"
+gds = "build/ntd_tile/6_final.gds"
+lib = { slow = "build/ntd_tile/abstract/ntd_tile_ss.lib", typical = "build/ntd_tile/abstract/ntd_tile_tt.lib", fast = "build/ntd_tile/abstract/ntd_tile_ff.lib" }
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous to clk and passes through the three-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan shift the synchronizer flip-flops are chain members and rst_n is held inactive by the tester"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped for scan flip-flops after the floorplan and the strip's segments are stitched after placement"
