@@ -2,27 +2,27 @@
 module ntd_act_regs #(
     parameter int COPIES = 4
 ) (
-    input  logic         clk,
+    input  logic                 clk,
 
     // TEXEL INPUTS
-    input  logic         tex_take,
-    input  logic [191:0] tex_data,
+    input  logic                 tex_take,
+    input  logic [191:0]         tex_data,
 
     // BROADCAST SELECT
-    input  logic [1:0]   select_layer,
-    input  logic [4:0]   select_input,
-    output logic [8*COPIES-1:0] activation,
+    input  logic [1:0]           select_layer,
+    input  logic [4:0]           select_input,
+    output logic [12*COPIES-1:0] activation,
 
     // HIDDEN WRITE
-    input  logic         hidden_write,
-    input  logic [3:0]   hidden_pair,
-    input  logic [15:0]  hidden_bytes,
-    output logic [47:0]  result_low,
+    input  logic                 hidden_write,
+    input  logic [3:0]           hidden_pair,
+    input  logic [15:0]          hidden_bytes,
+    output logic [47:0]          result_low,
 
     // SHADOW
-    input  logic         shadow_load,
-    input  logic [767:0] shadow_source,
-    output logic [47:0]  shadow_pair
+    input  logic                 shadow_load,
+    input  logic [767:0]         shadow_source,
+    output logic [47:0]          shadow_pair
 );
 
     logic [7:0]  input_byte  [24];
@@ -30,6 +30,7 @@ module ntd_act_regs #(
     logic [7:0]  hidden      [32];
     logic [23:0] shadow      [32];
     logic [7:0]  selected;
+    logic [11:0] encoded;
 
     // TEXEL INPUTS
     for (genvar i = 0; i < 24; i++) begin : g_input
@@ -55,10 +56,26 @@ module ntd_act_regs #(
         end
     end
 
+    // RADIX 4 DIGITS
+    // The input is recoded once here instead of in every lane: digit d is {negative, double, single}.
+    for (genvar d = 0; d < 4; d++) begin : g_digit
+        logic [2:0] window;
+
+        if (d == 0) begin : g_low
+            assign window = {selected[1:0], 1'b0};
+        end else begin : g_upper
+            assign window = selected[2*d+1 : 2*d-1];
+        end
+
+        assign encoded[3*d+2] = window[2] && !(window[1] && window[0]);
+        assign encoded[3*d+1] = (window == 3'b011) || (window == 3'b100);
+        assign encoded[3*d]   = window[1] ^ window[0];
+    end
+
     // One copy for each block of eight lanes keeps the broadcast fan-out low.
     for (genvar c = 0; c < COPIES; c++) begin : g_copy
         always_ff @(posedge clk) begin
-            activation[8*c +: 8] <= selected;
+            activation[12*c +: 12] <= encoded;
         end
     end
 

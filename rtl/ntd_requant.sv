@@ -20,8 +20,8 @@ module ntd_requant (
     logic [3:0]  count;
     logic        stage_valid;
     logic [3:0]  stage_pair;
-    logic [23:0] quotient [2];
-    logic        round_bit    [2];
+    logic [23:0] quotient  [2];
+    logic        round_bit [2];
 
     // PAIR COUNTER
     always_ff @(posedge clk) begin
@@ -60,8 +60,8 @@ module ntd_requant (
         assign shifted = $signed({pair[24*k +: 24], 1'b0}) >>> shift;
 
         always_ff @(posedge clk) begin
-            quotient[k] <= shifted[24:1];
-            round_bit[k]    <= shifted[0];
+            quotient[k]  <= shifted[24:1];
+            round_bit[k] <= shifted[0];
         end
 
         // ROUND AND SATURATE

@@ -68,11 +68,11 @@ module ntd_tile #(
     logic [BLOCKS*ACCUMULATORS-1:0]   accumulate_enable;
     logic [BLOCKS-1:0]                operand_clock;
     logic [BLOCKS*ACCUMULATORS-1:0]   accumulate_clock;
-    logic                             lane_first;
-    logic                             lane_group;
+    logic                             operand_first;
+    logic                             operand_group;
     logic [31:0]                      bias_write;
     logic [47:0]                      bias_data;
-    logic [8*BLOCKS-1:0]              activation;
+    logic [12*BLOCKS-1:0]             activation;
     logic [767:0]                     shadow_source;
     logic                             shadow_load;
     logic [47:0]                      shadow_pair;
@@ -154,8 +154,8 @@ module ntd_tile #(
         .tex_slot          (tex_out_slot),
         .operand_enable    (operand_enable),
         .accumulate_enable (accumulate_enable),
-        .lane_first        (lane_first),
-        .lane_group        (lane_group),
+        .operand_first     (operand_first),
+        .operand_group     (operand_group),
         .bias_write        (bias_write),
         .bias_data         (bias_data),
         .shadow_load       (shadow_load),
@@ -222,9 +222,9 @@ module ntd_tile #(
             .operand_clock    (operand_clock[j/8]),
             .accumulate_clock (accumulate_clock[(j/8)*ACCUMULATORS +: ACCUMULATORS]),
             .weight           (weight),
-            .activation       (activation[8*(j/8) +: 8]),
-            .first            (lane_first),
-            .group            (lane_group),
+            .activation       (activation[12*(j/8) +: 12]),
+            .first            (operand_first),
+            .group            (operand_group),
             .bias_write       (lane_bias_write),
             .bias_data        (bias_data[12*(j%4) +: 12]),
             .value            (value)

@@ -23,8 +23,8 @@ module ntd_tile_ctrl #(
     // LANE CONTROL
     output logic [LANES/8-1:0]               operand_enable,
     output logic [LANES/8*(32/LANES)-1:0]    accumulate_enable,
-    output logic                             lane_first,
-    output logic                             lane_group,
+    output logic                             operand_first,
+    output logic                             operand_group,
     output logic [31:0]                      bias_write,
     output logic [47:0]                      bias_data,
 
@@ -47,12 +47,10 @@ module ntd_tile_ctrl #(
     logic       row_layer3;
     logic       operand_work;     // multiply stage
     logic       operand_layer3;
-    logic       operand_first;
     logic       operand_last;
-    logic       operand_group;
     logic       sum_work;         // accumulate stage
     logic       sum_layer3;
-    logic       sum_last;
+    logic       sum_group;
     logic       bias_beat;
     logic [2:0] bias_beat_index;
 
@@ -99,9 +97,12 @@ module ntd_tile_ctrl #(
         if (reset) begin
             operand_work <= 1'b0;
             sum_work     <= 1'b0;
+            shadow_load  <= 1'b0;
         end else begin
             operand_work <= row_work;
             sum_work     <= operand_work;
+            // With two accumulators a lane the shadow waits for group 1, except in layer 3, which sends group 0 only.
+            shadow_load  <= operand_work && operand_last && (ACCUMULATORS == 1 || operand_layer3 || operand_group);
         end
     end
 
@@ -111,9 +112,7 @@ module ntd_tile_ctrl #(
         operand_last   <= row_last;
         operand_group  <= row_group;
         sum_layer3     <= operand_layer3;
-        lane_first     <= operand_first;
-        sum_last       <= operand_last;
-        lane_group     <= operand_group;
+        sum_group      <= operand_group;
     end
 
     // CLOCK ENABLES
@@ -121,14 +120,11 @@ module ntd_tile_ctrl #(
         assign operand_enable[b] = (row_work && (b == 0 || !row_layer3)) || (operand_work && (b == 0 || !operand_layer3));
 
         for (genvar g = 0; g < ACCUMULATORS; g++) begin : g_accumulator
-            assign accumulate_enable[b*ACCUMULATORS+g] = sum_work && (b == 0 || !sum_layer3) && (ACCUMULATORS == 1 || lane_group == g[0]);
+            assign accumulate_enable[b*ACCUMULATORS+g] = sum_work && (b == 0 || !sum_layer3) && (ACCUMULATORS == 1 || sum_group == g[0]);
         end
     end
 
-    // SHADOW AND SHIFT
-    // With two accumulators a lane the shadow waits for group 1, except in layer 3, which sends group 0 only.
-    assign shadow_load = sum_work && sum_last && (ACCUMULATORS == 1 || sum_layer3 || lane_group);
-
+    // SHIFT
     always_ff @(posedge clk) begin
         if (row_valid && row_last) begin
             requant_shift  <= row_shift;
