@@ -27,12 +27,14 @@ set cell_area [expr {$cell_area + $outputs * [master_area [$db findMaster BUFx4_
 
 # The core is inset by one row at the top and bottom and by twice that at
 # the sides. With a die of N rows, N a multiple of 4, both die and core are
-# then exactly twice as wide as tall and on the M5 track grid.
+# then exactly twice as wide as tall and on the M5 track grid. We take the
+# smallest such die that holds the cells at 66% or less, since placement
+# repair adds about two points.
 set site [[$db findLib asap7sc7p5t_28_R_1x_220121a] findSite asap7sc7p5t]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 set utilization 0.66
 set core_rows [expr {sqrt($cell_area / $utilization / (2.0 * $row_height * $row_height))}]
-set die_rows [expr {4 * round(($core_rows + 2) / 4.0)}]
+set die_rows [expr {4 * int(ceil(($core_rows + 2) / 4.0))}]
 set die_height [expr {$die_rows * $row_height}]
 set die_width [expr {2 * $die_height}]
 set core_inset_x [expr {2 * $row_height}]
