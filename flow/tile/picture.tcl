@@ -7,7 +7,7 @@ read_def $::env(RESULTS_DIR)/3_place.def
 
 # PLACEMENT PICTURE
 # Cells, M5 straps and pins; rails and M6 straps would hide the cells.
-save_image -resolution 0.1 \
+save_image -resolution 0.15 \
     -display_option {Layers/M1 false} \
     -display_option {Layers/M2 false} \
     -display_option {Layers/M6 false} \
