@@ -26,12 +26,13 @@ set_load 4.0 [all_outputs]
 # M5 and the next tile's pin to an input register there. Both ends count
 # from the mean clock arrival of their own tile, and tile clock pins may
 # differ by 20 ps (m), so the hop closes flat when
-#   setup: input_max + output_max >= period - 21 + m + wire = 708 + wire
+#   setup: input_max + output_max >= 709 - 21 + m + wire = 708 + wire
 #   hold:  input_min + output_min <= 8 - m = -12
 # We take 715 and -15, which leaves 7 ps for the channel wire and 3 ps of
 # hold margin, and split setup about evenly: 333 ps for the path from pin
 # to register and 328 ps from register to pin. An output must hold 33 ps
-# after the edge at FF, which the register and the port buffer give.
+# after the edge at FF, which the register and the port buffer give. Scan
+# shift keeps the same budgets.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set input_max 355.0
