@@ -64,12 +64,12 @@ module ntd_latent_buf #(
     logic         stage2_region;
 
     // FILL HANDSHAKE
-    assign fill_ready = fill_ready_q && port_enable;
+    assign fill_ready = fill_ready_q;
     assign accept     = fill_valid && fill_ready;
     assign last_beat  = (grid == GRID_FINE) ? beat == 9'd511 : beat[6:0] == 7'd127;
 
     always_ff @(posedge clk) begin
-        if (reset) begin
+        if (reset || !port_enable) begin
             fill_ready_q <= 1'b0;
             reopen       <= 1'b0;
         end else begin

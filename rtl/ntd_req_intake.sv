@@ -15,6 +15,7 @@ module ntd_req_intake #(
     output logic [95:0] issue_data,
     output logic        texel_valid,
     output logic [7:0]  texel_sequence,
+    output logic [7:0]  texel_mix,           // first step of the texel hash
     output logic        weight_valid,
     output logic        bias_valid,
     output logic        load_valid,
@@ -64,7 +65,7 @@ module ntd_req_intake #(
     logic [7:0]  sequence_count;
 
     // REQUEST BUFFER
-    assign req_ready = req_ready_q && port_enable;
+    assign req_ready = req_ready_q;
     assign push      = req_valid && req_ready;
 
     always_comb begin
@@ -84,10 +85,16 @@ module ntd_req_intake #(
         if (reset) begin
             head_valid  <= 1'b0;
             spare_valid <= 1'b0;
-            req_ready_q <= 1'b0;
         end else begin
             head_valid  <= head_valid_next;
             spare_valid <= spare_valid_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset || !port_enable) begin
+            req_ready_q <= 1'b0;
+        end else begin
             req_ready_q <= !spare_valid_next;
         end
     end
@@ -151,6 +158,7 @@ module ntd_req_intake #(
     always_ff @(posedge clk) begin
         issue_data     <= head;
         texel_sequence <= sequence_count;
+        texel_mix      <= head[20:13] ^ {head[28:25], head[32:29]} ^ head[44:37] ^ {head[24:21], head[36:33]};
     end
 
     // TEXEL NUMBERING

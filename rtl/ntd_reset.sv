@@ -2,7 +2,7 @@
 module ntd_reset (
     input  logic clk,
     input  logic rst_n,
-    output logic port_enable,     // low while reset is about to act or acts
+    output logic port_enable,     // low one cycle before reset acts and while it acts
     output logic reset            // synchronous, active high
 );
 
@@ -14,8 +14,9 @@ module ntd_reset (
         .data_out (synced_n)
     );
 
-    // The third stage gates the handshake outputs one cycle before the fourth
-    // flop applies reset, so no transfer completes at the edge that resets.
+    // The third stage clears the handshake output registers one edge before
+    // the fourth flop applies reset, so no transfer completes at the edge
+    // that resets.
     assign port_enable = synced_n;
 
     always_ff @(posedge clk) begin

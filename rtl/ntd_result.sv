@@ -48,7 +48,6 @@ module ntd_result (
     logic        current_valid;
     logic [5:0]  current_location;
     logic [1:0]  current_buffer;
-    logic [3:0]  current_slot;
     logic        deliver;
     logic [63:0] deliver_data;
     logic [9:0]  deliver_tag;
@@ -131,11 +130,26 @@ module ntd_result (
 
     // The next texel's place is looked up a cycle ahead, so that delivery
     // only waits on its result.
+    logic current_done;
+
     assign current_buffer = current_location[5:4];
-    assign current_slot   = current_location[3:0];
-    assign deliver        = current_valid && done[current_buffer][current_slot] && !skid_valid;
-    assign deliver_data   = data[current_buffer][current_slot];
-    assign deliver_tag    = tag[current_buffer][current_slot];
+
+    always_comb begin
+        current_done = 1'b0;
+        deliver_data = '0;
+        deliver_tag  = '0;
+        for (int b = 0; b < BUFFERS; b++) begin
+            for (int k = 0; k < SLOTS; k++) begin
+                if (current_location == {2'(b), 4'(k)}) begin
+                    current_done = done[b][k];
+                    deliver_data = data[b][k];
+                    deliver_tag  = tag[b][k];
+                end
+            end
+        end
+    end
+
+    assign deliver = current_valid && current_done && !skid_valid;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -159,18 +173,24 @@ module ntd_result (
 
     // OUTPUT REGISTER
     // The skid register keeps res_ready off the delivery logic.
-    assign res_valid = out_valid && port_enable;
+    assign res_valid = out_valid;
     assign take      = res_valid && res_ready;
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            out_valid  <= 1'b0;
             skid_valid <= 1'b0;
         end else if (!out_valid || take) begin
-            out_valid  <= skid_valid || deliver;
             skid_valid <= 1'b0;
         end else if (deliver) begin
             skid_valid <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset || !port_enable) begin
+            out_valid <= 1'b0;
+        end else if (!out_valid || take) begin
+            out_valid <= skid_valid || deliver;
         end
     end
 

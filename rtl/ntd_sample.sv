@@ -6,9 +6,10 @@ module ntd_sample (
     // ISSUED TEXEL
     input  logic        texel_valid,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [95:0] texel_data,         // kind bits unused
+    input  logic [95:0] texel_data,         // kind, x, y and frame unused
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic [7:0]  texel_sequence,
+    input  logic [7:0]  texel_mix,
 
     // LATENT ADDRESSES
     output logic        read_valid,
@@ -23,10 +24,6 @@ module ntd_sample (
     output logic [7:0]  texel_sequence_out
 );
 
-    logic [11:0] x;
-    logic [11:0] y;
-    logic [7:0]  frame;
-    logic [7:0]  mixed;
     logic [7:0]  whitened;
 
     logic        hash_valid;
@@ -49,12 +46,8 @@ module ntd_sample (
     logic [3:0]  coarse_y;
 
     // HASH STAGE
-    assign x     = texel_data[24:13];
-    assign y     = texel_data[36:25];
-    assign frame = texel_data[44:37];
-
-    assign mixed    = x[7:0] ^ {y[3:0], y[7:4]} ^ frame ^ {x[11:8], y[11:8]};
-    assign whitened = mixed ^ 8'h5A;
+    // The intake has already folded x, y and frame into texel_mix.
+    assign whitened = texel_mix ^ 8'h5A;
 
     always_ff @(posedge clk) begin
         if (reset) begin

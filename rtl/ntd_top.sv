@@ -48,6 +48,7 @@ module ntd_top #(
     logic [95:0] issue_data;
     logic        texel_valid;
     logic [7:0]  texel_sequence;
+    logic [7:0]  texel_mix;
     logic        weight_valid;
     logic        bias_valid;
     logic        load_valid;
@@ -72,6 +73,7 @@ module ntd_top #(
         .issue_data         (issue_data),
         .texel_valid        (texel_valid),
         .texel_sequence     (texel_sequence),
+        .texel_mix          (texel_mix),
         .weight_valid       (weight_valid),
         .bias_valid         (bias_valid),
         .load_valid         (load_valid),
@@ -103,6 +105,7 @@ module ntd_top #(
         .texel_valid        (texel_valid),
         .texel_data         (issue_data),
         .texel_sequence     (texel_sequence),
+        .texel_mix          (texel_mix),
         .read_valid         (read_valid),
         .fine_bank          (fine_bank),
         .fine_address       (fine_address),

@@ -42,7 +42,14 @@ module ntd_wave_queue #(
         end
     end
 
-    assign head_data = entry[read_pointer];
+    always_comb begin
+        head_data = '0;
+        for (int i = 0; i < DEPTH; i++) begin
+            if (read_pointer == 4'(i)) begin
+                head_data = entry[i];
+            end
+        end
+    end
 
     overflow : assert property (@(posedge clk) disable iff (reset) !(push && !pop && count == 4'(DEPTH)))
         else $error("push into a full texel queue");
