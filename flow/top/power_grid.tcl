@@ -1,0 +1,41 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STRIP AND CHANNELS
+# Rails on M1 and M2 follow the rows. M5 and M6 straps carry the current
+# in the strip and the channels, and the M5 straps also pass over the
+# SRAMs to take their M4 supply pins.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# WHOLE BLOCK
+# M7, M8 and M9 straps run over tiles and strip alike and step down to the
+# strip's M6 straps and the tiles' M6 supply pins. M9 is the block's supply
+# pin layer. The kit's spacing rules need wider cut pitches than the grid
+# would choose: 0.078 um on V6 and 0.114 um on V8.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# TILES
+define_pdn_grid -name tiles -macro -cells ntd_tile -voltage_domains CORE
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMS
+define_pdn_grid -name memories -macro -cells {fakeram_256x64 fakeram7_64x256} \
+    -voltage_domains CORE -halo {1.08 0.54 1.08 0.54}
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
