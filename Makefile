@@ -15,7 +15,7 @@ include tools/tile.mk
 -include tools/eqcheck.mk
 -include tools/gate.mk
 
-.PHONY: help ci lock bench mutants flow place early floorplan-check equivalence signoff handoff clean FORCE
+.PHONY: help ci lock bench mutants flow place early floorplan-check floorplan-check-negative equivalence signoff handoff clean FORCE
 
 help:
 	@echo "make ci               the checks of every landing (the test command)"
@@ -57,6 +57,15 @@ floorplan-check: tile_place top_place
 		$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 		$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BUILD)/ntd_tile/abstract/ntd_tile.lef \
 		--scripts $(wildcard flow/top/*.tcl)
+
+# One output pin moved by a track must fail the tile's floorplan check
+floorplan-check-negative: tile_place
+	$(PYTHON) -c "import re,sys; text=open('$(BUILD)/ntd_tile/3_place.def').read(); \
+		text=re.sub(r'(- row_out_weights\[0\] .*?FIXED \( )(\d+)', lambda m: m.group(1)+str(int(m.group(2))+48), text, count=1, flags=re.S); \
+		open('$(BUILD)/ntd_tile/moved_pin.def','w').write(text)"
+	! $(PYTHON) scripts/check_floorplan.py --level tile --def $(BUILD)/ntd_tile/moved_pin.def \
+		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 # LANDING CHECKS
 ci: lock bench mutants place early floorplan-check equivalence

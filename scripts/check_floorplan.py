@@ -14,6 +14,7 @@ TILE_NORTHBOUND = ("row_in_", "tex_in_", "rst_in_n")
 TILE_SOUTHBOUND_OUT = ("res_out_",)
 PAIRS = (("row_in_", "row_out_"), ("tex_in_", "tex_out_"), ("rst_in_n", "rst_out_n"), ("res_out_", "res_in_"))
 NON_CELLS = ("TAPCELL", "FILLER", "DECAP", "FILLCELL")
+SUPPLIES = ("VDD", "VSS")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC|ICG)")
 SCAN_FLOP = re.compile(r"^SDF")
 
@@ -144,7 +145,8 @@ def check_tile(report, die, components, pins, masters):
         if edge_of(pin, die) != wanted or (name.startswith(("row_", "tex_", "res_", "rst_")) and pin["layer"] != "M5"):
             report.check(False, f"pin {name} on {edge_of(pin, die)} edge, {pin['layer']} (wanted {wanted}, M5)")
 
-    report.check(all(edge_of(p, die) in ("north", "south") for p in placed.values() if p), "pins only on the north and south edges")
+    signals = [name for name in placed if name not in SUPPLIES]
+    report.check(all(edge_of(placed[name], die) in ("north", "south") for name in signals), "signal pins only on the north and south edges")
 
     mismatched = []
     for south, north in PAIRS:

@@ -20,3 +20,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched after placement"
+
+# Hop budgets: register, pin, 8 um of M5, pin, register between
+# neighbouring tiles, closing flat with 20 ps of clock-pin mismatch
+[[timing.port]]
+name = "*"
+input_ns = [0.010, 0.355]
+output_ns = [-0.025, 0.360]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
