@@ -3,6 +3,12 @@
 set reports $::env(REPORTS_DIR)
 set report $reports/${stage}_timing.rpt
 
+proc heading {report title} {
+    set file [open $report a]
+    puts $file "\n==== $title\n"
+    close $file
+}
+
 # BASE TILES
 # A column's base tile takes its row bus from the strip, not from a tile.
 set base_pins {}
@@ -35,20 +41,28 @@ report_wns >> $report
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
 report_design_area >> $report
+heading $report "worst setup paths at SS"
 report_checks -corner ss -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 >> $report
+heading $report "worst hold paths at FF"
 report_checks -corner ff -path_delay min -group_path_count 5 -digits 1 >> $report
 
 # REQUEST AND FILL
+heading $report "request and fill ports"
 report_checks -corner ss -path_delay max -group_path_count 5 -digits 1 \
     -from [get_ports {req_valid req_data* fill_valid fill_data*}] >> $report
 report_checks -corner ss -path_delay max -group_path_count 2 -digits 1 \
     -to [get_ports {req_ready fill_ready}] >> $report
 
-# ROW TRUNK TO THE COLUMN BASES
+# ROW TRUNK AND COLUMN BASES
+heading $report "row trunk from the weight store to the column bases"
+report_checks -corner ss -path_delay max -group_path_count 5 -digits 1 \
+    -from [get_cells u_weight_store*] -to [get_cells u_base*] >> $report
+heading $report "column bases to the base tiles"
 report_checks -corner ss -path_delay max -group_path_count 5 -digits 1 \
     -to $base_pins >> $report
 
 # RESULTS
+heading $report "result ports and result buses"
 report_checks -corner ss -path_delay max -group_path_count 5 -digits 1 \
     -to [get_ports {res_valid res_data* res_tag*}] >> $report
 report_checks -corner ss -path_delay max -group_path_count 2 -digits 1 \
