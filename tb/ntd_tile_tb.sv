@@ -340,10 +340,16 @@ module ntd_tile_tb;
 
     function void clear_plan(bit junk);
       for (int c = 0; c < CYCLES; c++) begin
-        plan_row[c] = junk ? row_bus_t'($bits(row_bus_t)'({random_bits(), random_bits()})) : '0;
-        plan_bias[c] = junk ? bias_bus_t'($bits(bias_bus_t)'(random_bits())) : '0;
-        plan_texel[c] = junk ? texel_bus_t'($bits(texel_bus_t)'(random_bits())) : '0;
-        plan_north[c] = junk ? result_bus_t'($bits(result_bus_t)'(random_bits())) : '0;
+        plan_row[c] = '0;
+        plan_bias[c] = '0;
+        plan_texel[c] = '0;
+        plan_north[c] = '0;
+        if (junk) begin
+          plan_row[c] = row_bus_t'($bits(row_bus_t)'({random_bits(), random_bits()}));
+          plan_bias[c] = bias_bus_t'($bits(bias_bus_t)'(random_bits()));
+          plan_texel[c] = texel_bus_t'($bits(texel_bus_t)'(random_bits()));
+          plan_north[c] = result_bus_t'($bits(result_bus_t)'(random_bits()));
+        end
         plan_row[c].valid = 1'b0;
         plan_bias[c].valid = 1'b0;
         plan_texel[c].valid = 1'b0;
@@ -458,8 +464,12 @@ module ntd_tile_tb;
         end
         if (spot < low || spot > high)
           bench_fault($sformatf("no room for layer %0d biases of wave %0d", layer, w));
-        else if (!chance(wave_skip_percent[w]))
-          put_bias(spot, index, layer != 3 || index < 2 ? bias_beat(n, layer, index) : 48'(random_bits()));
+        else if (!chance(wave_skip_percent[w])) begin
+          if (layer != 3 || index < 2)
+            put_bias(spot, index, bias_beat(n, layer, index));
+          else
+            put_bias(spot, index, 48'(random_bits()));
+        end
       end
     endfunction
 
@@ -787,7 +797,6 @@ module ntd_tile_tb;
       end
     endfunction
 
-
     function void finish_run();
       while (expect_head != expect_tail) begin
         fail($sformatf("no result for wave %0d by the end of the run", expect_wave[expect_head]));
@@ -980,7 +989,9 @@ module ntd_tile_tb;
       start = 60;
       for (int w = 0; w < 8; w++) begin
         void'(add_wave(start, random_network(128, 2048, 7, 10), w != 3, SCATTERED));
-        start += SCHEDULE + (w % 3 == 2 ? random_range(1, 40) : 0);
+        start += SCHEDULE;
+        if (w % 3 == 2)
+          start += random_range(1, 40);
       end
       plan_waves();
       plan_length += 60;
@@ -992,8 +1003,12 @@ module ntd_tile_tb;
       n = new_network();
       set_shifts(n, shift, shift, shift);
       for (int j = 0; j < 32; j++) begin
-        set_bias(n, 1, j, j < 8 ? first[j] : random_range(-2048, 2047));
-        set_bias(n, 2, j, j < 8 ? second[j] : random_range(-2048, 2047));
+        set_bias(n, 1, j, random_range(-2048, 2047));
+        set_bias(n, 2, j, random_range(-2048, 2047));
+      end
+      for (int j = 0; j < 8; j++) begin
+        set_bias(n, 1, j, first[j]);
+        set_bias(n, 2, j, second[j]);
       end
       for (int j = 0; j < 8; j++)
         set_bias(n, 3, j, third[j]);
@@ -1076,8 +1091,14 @@ module ntd_tile_tb;
         int n;
         int w;
         int timing;
-        n = chance(25) ? random_network(128, 2048, 6, 11) : pool[random_range(0, 3)];
-        timing = chance(60) ? SCATTERED : random_range(EARLY, LATE);
+        if (chance(25))
+          n = random_network(128, 2048, 6, 11);
+        else
+          n = pool[random_range(0, 3)];
+        if (chance(60))
+          timing = SCATTERED;
+        else
+          timing = random_range(EARLY, LATE);
         w = add_wave(start, n, k == 0 || chance(88), timing);
         if (chance(30))
           wave_data[w] = random_vector(random_range(1, 20));
@@ -1085,7 +1106,7 @@ module ntd_tile_tb;
         wave_skip_percent[w] = k > 0 && chance(20) ? 25 : 0;
         start += SCHEDULE;
         if (!chance(65))
-          start += chance(70) ? random_range(1, 12) : random_range(13, 80);
+          start += random_range(1, chance(70) ? 12 : 80);
       end
       plan_waves();
       close_run(30, 30);
@@ -1163,6 +1184,7 @@ module ntd_tile_tb;
     real high_ns;
     period_ns = 0.709;
     void'($value$plusargs("period_ns=%f", period_ns));
+    // whole picoseconds, so that the two halves add up to the period
     high_ns = $rtoi(period_ns * 500.0) / 1000.0;
     clk = 1'b0;
     forever begin
@@ -1255,12 +1277,11 @@ module ntd_tile_tb;
   assign texel_out = {tex_out_valid, tex_out_hops, tex_out_slot, tex_out_data};
   assign result_out = {res_out_valid, res_out_slot, res_out_data};
 
-
+  // DRIVER AND MONITOR
   ntd_tile_bench bench;
   int cycle;
   bit running;
 
-  // DRIVER AND MONITOR
   task automatic drive(int c);
     rst_in_n <= bench.plan_reset_n[c];
     row_in <= bench.plan_row[c];
