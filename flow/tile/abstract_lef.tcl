@@ -1,7 +1,7 @@
 set corners {ss}
 source [file join [file dirname [info script]] libraries.tcl]
 set results $::env(RESULTS_DIR)
-read_db $results/3_place.odb
+read_db $results/6_final.odb
 
 # LAYOUT VIEW
 # M1 to M6 are closed over the whole tile, so the top routes across it on
