@@ -24,12 +24,16 @@ define tile_run
 	@$(1) > $(TILE_LOGS)/$(2).log 2>&1 || (tail -30 $(TILE_LOGS)/$(2).log; exit 1)
 endef
 
-.PHONY: tile_synth tile_floorplan tile_place tile_abstract FORCE
+.PHONY: tile_synth tile_floorplan tile_place tile_scan tile_cts tile_route tile_final tile_abstract FORCE
 FORCE:
 
 tile_synth: $(TILE_DIR)/1_synth.v
 tile_floorplan: $(TILE_DIR)/2_floorplan.odb
 tile_place: $(TILE_DIR)/3_place.odb $(TILE_DIR)/tile_place.png
+tile_scan: $(TILE_DIR)/3_scan.odb
+tile_cts: $(TILE_DIR)/4_cts.odb
+tile_route: $(TILE_DIR)/5_route.odb
+tile_final: $(TILE_DIR)/6_final.gds $(TILE_DIR)/tile_route.png
 tile_abstract: $(TILE_ABSTRACT)/ntd_tile.lef \
                $(TILE_ABSTRACT)/ntd_tile_ss.lib \
                $(TILE_ABSTRACT)/ntd_tile_ff.lib \
@@ -65,11 +69,53 @@ $(TILE_DIR)/3_place.odb: $(TILE_STAMPS)/place
 $(TILE_DIR)/tile_place.png: $(TILE_DIR)/3_place.odb flow/tile/picture.tcl
 	$(call tile_run,$(TILE_PICTURE) flow/tile/picture.tcl,3_picture)
 
+# SCAN CHAINS
+$(TILE_STAMPS)/scan: $(TILE_DIR)/3_place.odb FORCE
+	@scripts/content_stamp $@ $< $(TILE_SDC) $(TILE_SETTINGS) flow/tile/scan.tcl
+
+$(TILE_DIR)/3_scan.odb: $(TILE_STAMPS)/scan
+	$(call tile_run,$(TILE_PNR) flow/tile/scan.tcl,3_scan)
+	@cat $(TILE_DIR)/reports/scan_chains.txt $(TILE_DIR)/reports/3_scan_summary.txt
+
+# CLOCK TREE
+$(TILE_STAMPS)/cts: $(TILE_DIR)/3_scan.odb FORCE
+	@scripts/content_stamp $@ $< $(TILE_SDC) $(TILE_SETTINGS) flow/tile/cts.tcl
+
+$(TILE_DIR)/4_cts.odb: $(TILE_STAMPS)/cts
+	$(call tile_run,$(TILE_PNR) flow/tile/cts.tcl,4_cts)
+	@cat $(TILE_DIR)/reports/4_cts_summary.txt
+
+# ROUTING
+$(TILE_STAMPS)/route: $(TILE_DIR)/4_cts.odb FORCE
+	@scripts/content_stamp $@ $< $(TILE_SDC) $(TILE_SETTINGS) flow/tile/route.tcl
+
+$(TILE_DIR)/5_route.odb: $(TILE_STAMPS)/route
+	$(call tile_run,$(TILE_PNR) flow/tile/route.tcl,5_route)
+	@cat $(TILE_DIR)/reports/5_route_summary.txt
+
+# FINAL
+# The final database is timed in each mode, one session a mode.
+$(TILE_STAMPS)/final: $(TILE_DIR)/5_route.odb FORCE
+	@scripts/content_stamp $@ $< $(TILE_SDC) $(TILE_SETTINGS) flow/tile/final.tcl flow/tile/final_timing.tcl
+
+$(TILE_DIR)/6_final.odb: $(TILE_STAMPS)/final
+	$(call tile_run,$(TILE_PNR) flow/tile/final.tcl,6_final)
+	$(call tile_run,MODE=func $(TILE_PNR) flow/tile/final_timing.tcl,6_final_func)
+	$(call tile_run,MODE=shift $(TILE_PNR) flow/tile/final_timing.tcl,6_final_shift)
+	@tail -n +3 $(TILE_DIR)/reports/6_final_func_summary.txt
+	@grep -E '^(setup|hold)' $(TILE_DIR)/reports/6_final_shift_summary.txt | sed 's/^/shift_/'
+
+$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.odb flow/tile/stream.py
+	$(call tile_run,$(TILE_ENV) klayout -zz -r flow/tile/stream.py,6_stream)
+
+$(TILE_DIR)/tile_route.png: $(TILE_DIR)/6_final.odb flow/tile/picture_route.tcl
+	$(call tile_run,$(TILE_PICTURE) flow/tile/picture_route.tcl,6_picture)
+
 # ABSTRACT
 # The timing views are written one corner a session, from constraints
 # without drivers and derates: a driver would count into every arc, and the
 # top derates the views itself.
-$(TILE_STAMPS)/abstract: $(TILE_DIR)/3_place.odb FORCE
+$(TILE_STAMPS)/abstract: $(TILE_DIR)/6_final.odb FORCE
 	@scripts/content_stamp $@ $< $(TILE_SDC) $(TILE_SETTINGS) \
 	    flow/tile/abstract_lef.tcl flow/tile/abstract_timing.tcl
 
@@ -79,7 +125,7 @@ $(TILE_ABSTRACT)/sdc/ntd_tile_func.sdc: $(TILE_STAMPS)/abstract
 	cp constraints/ntd_tile_func.sdc $@
 
 $(TILE_ABSTRACT)/ntd_tile.lef: $(TILE_STAMPS)/abstract
-	$(call tile_run,$(TILE_PNR) flow/tile/abstract_lef.tcl,4_abstract_lef)
+	$(call tile_run,$(TILE_PNR) flow/tile/abstract_lef.tcl,7_abstract_lef)
 
 $(TILE_ABSTRACT)/ntd_tile_%.lib: $(TILE_ABSTRACT)/sdc/ntd_tile_func.sdc
-	$(call tile_run,CORNER=$* $(TILE_PNR) flow/tile/abstract_timing.tcl,4_abstract_$*)
+	$(call tile_run,CORNER=$* $(TILE_PNR) flow/tile/abstract_timing.tcl,7_abstract_$*)
