@@ -46,7 +46,9 @@ module ntd_result (
 
     logic [5:0]  out_sequence;
     logic        current_valid;
-    logic [5:0]  current_location;
+    logic [BUFFERS*SLOTS-1:0] current_select;   // one-hot place of the next result
+    logic [BUFFERS*SLOTS-1:0] next_select;
+    logic [1:0]  next_buffer;
     logic [1:0]  current_buffer;
     logic        deliver;
     logic [63:0] deliver_data;
@@ -79,7 +81,7 @@ module ntd_result (
                     done[b][k] <= 1'b0;
                 end else if (column_valid[SLOT_COLUMN[k]] && column_slot[SLOT_COLUMN[k]] == {2'(b), 4'(k)}) begin
                     done[b][k] <= 1'b1;
-                end else if (deliver && current_location == {2'(b), 4'(k)}) begin
+                end else if (deliver && current_select[SLOTS*b+k]) begin
                     done[b][k] <= 1'b0;
                 end
             end
@@ -128,11 +130,9 @@ module ntd_result (
         end
     end
 
-    // The next texel's place is looked up a cycle ahead, so that delivery
-    // only waits on its result.
+    // The next texel's place is looked up a cycle ahead and kept one-hot, so
+    // that delivery only waits on its result.
     logic current_done;
-
-    assign current_buffer = current_location[5:4];
 
     always_comb begin
         current_done = 1'b0;
@@ -140,11 +140,9 @@ module ntd_result (
         deliver_tag  = '0;
         for (int b = 0; b < BUFFERS; b++) begin
             for (int k = 0; k < SLOTS; k++) begin
-                if (current_location == {2'(b), 4'(k)}) begin
-                    current_done = done[b][k];
-                    deliver_data = data[b][k];
-                    deliver_tag  = tag[b][k];
-                end
+                current_done = current_done || (current_select[SLOTS*b+k] && done[b][k]);
+                deliver_data = deliver_data | ({64{current_select[SLOTS*b+k]}} & data[b][k]);
+                deliver_tag  = deliver_tag | ({10{current_select[SLOTS*b+k]}} & tag[b][k]);
             end
         end
     end
@@ -163,12 +161,31 @@ module ntd_result (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (deliver) begin
-            current_location <= location_table[out_sequence + 6'd1];
-        end else begin
-            current_location <= location_table[out_sequence];
+    // Both candidates are decoded before delivery picks one, which keeps the
+    // decode off the delivery path.
+    logic [5:0]               stay_location;
+    logic [5:0]               advance_location;
+    logic [BUFFERS*SLOTS-1:0] stay_select;
+    logic [BUFFERS*SLOTS-1:0] advance_select;
+
+    assign stay_location    = location_table[out_sequence];
+    assign advance_location = location_table[out_sequence + 6'd1];
+
+    always_comb begin
+        for (int b = 0; b < BUFFERS; b++) begin
+            for (int k = 0; k < SLOTS; k++) begin
+                stay_select[SLOTS*b+k]    = stay_location == {2'(b), 4'(k)};
+                advance_select[SLOTS*b+k] = advance_location == {2'(b), 4'(k)};
+            end
         end
+    end
+
+    assign next_buffer   = deliver ? advance_location[5:4] : stay_location[5:4];
+    assign next_select   = deliver ? advance_select : stay_select;
+
+    always_ff @(posedge clk) begin
+        current_buffer <= next_buffer;
+        current_select <= next_select;
     end
 
     // OUTPUT REGISTER

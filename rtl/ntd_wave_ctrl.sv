@@ -82,7 +82,8 @@ module ntd_wave_ctrl #(
     for (genvar s = 0; s < 2; s++) begin : g_queue
         ntd_wave_queue #(
             .DEPTH (QUEUE_DEPTH),
-            .WIDTH (ENTRY_WIDTH)
+            .WIDTH (ENTRY_WIDTH),
+            .KEY   (8)
         ) u_queue (
             .clk       (clk),
             .reset     (reset),
@@ -90,10 +91,10 @@ module ntd_wave_ctrl #(
             .push_data ({push_sequence, push_tag, push_vector}),
             .pop       (queue_pop[s]),
             .head_data (head[s]),
+            .head_key  (head_sequence[s]),
             .count     (count[s])
         );
 
-        assign head_sequence[s] = head[s][ENTRY_WIDTH-1 -: 8];
         assign queue_pop[s]     = popping && next_set == s[0];
     end
 
