@@ -92,13 +92,22 @@ module ntd_act_regs #(
     assign result_low = {hidden[5], hidden[4], hidden[3], hidden[2], hidden[1], hidden[0]};
 
     // SHADOW
-    // The shadow rotates by two every cycle it is not loaded, so only entries 0 and 1 feed the requantizer.
+    // The shadow moves down two entries every cycle it is not loaded and fills with zeros from the top, so
+    // entries 0 and 1 feed the requantizer and the whole copy is quiet once a layer has been read out.
     for (genvar e = 0; e < 32; e++) begin : g_shadow
+        logic [23:0] next;
+
+        if (e < 30) begin : g_move
+            assign next = shadow[e+2];
+        end else begin : g_fill
+            assign next = 24'd0;
+        end
+
         always_ff @(posedge clk) begin
             if (shadow_load) begin
                 shadow[e] <= shadow_source[24*e +: 24];
             end else begin
-                shadow[e] <= shadow[(e+2) % 32];
+                shadow[e] <= next;
             end
         end
     end

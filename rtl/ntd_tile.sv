@@ -60,6 +60,13 @@ module ntd_tile #(
     localparam int ACCUMULATORS = 32 / LANES;
 
     logic                             reset;
+    logic                             row_valid;
+    logic [1:0]                       row_layer;
+    logic                             row_first;
+    logic                             row_last;
+    logic [4:0]                       row_input;
+    logic                             row_group;
+    logic [4:0]                       row_shift;
     logic                             tex_take;
     logic                             own_valid;
     logic [5:0]                       own_slot;
@@ -115,6 +122,13 @@ module ntd_tile #(
         .row_out_bias_valid (row_out_bias_valid),
         .row_out_bias_index (row_out_bias_index),
         .row_out_bias       (row_out_bias),
+        .row_valid          (row_valid),
+        .row_layer          (row_layer),
+        .row_first          (row_first),
+        .row_last           (row_last),
+        .row_input          (row_input),
+        .row_group          (row_group),
+        .row_shift          (row_shift),
         .tex_in_valid       (tex_in_valid),
         .tex_in_hops        (tex_in_hops),
         .tex_in_slot        (tex_in_slot),
@@ -141,12 +155,12 @@ module ntd_tile #(
     ) u_ctrl (
         .clk               (clk),
         .reset             (reset),
-        .row_valid         (row_out_valid),
-        .row_layer         (row_out_layer),
-        .row_first         (row_out_first),
-        .row_last          (row_out_last),
-        .row_group         (row_out_group),
-        .row_shift         (row_out_shift),
+        .row_valid         (row_valid),
+        .row_layer         (row_layer),
+        .row_first         (row_first),
+        .row_last          (row_last),
+        .row_group         (row_group),
+        .row_shift         (row_shift),
         .bias_valid        (row_out_bias_valid),
         .bias_index        (row_out_bias_index),
         .bias              (row_out_bias),
@@ -194,10 +208,10 @@ module ntd_tile #(
             logic [1:0] quarter;
 
             always_comb begin
-                if (row_out_layer == 2'd3) begin
-                    quarter = row_out_input[1:0];
+                if (row_layer == 2'd3) begin
+                    quarter = row_input[1:0];
                 end else if (LANES == 16) begin
-                    quarter = {row_out_group, 1'b0};
+                    quarter = {row_group, 1'b0};
                 end else begin
                     quarter = 2'd0;
                 end
@@ -205,7 +219,7 @@ module ntd_tile #(
 
             assign weight = row_out_weights[64*quarter + 8*j +: 8];
         end else if (LANES == 16) begin : g_grouped
-            assign weight = row_out_group ? row_out_weights[8*(16+j) +: 8] : row_out_weights[8*j +: 8];
+            assign weight = row_group ? row_out_weights[8*(16+j) +: 8] : row_out_weights[8*j +: 8];
         end else begin : g_direct
             assign weight = row_out_weights[8*j +: 8];
         end
@@ -238,8 +252,8 @@ module ntd_tile #(
         .clk           (clk),
         .tex_take      (tex_take),
         .tex_data      (tex_out_data),
-        .select_layer  (row_out_layer),
-        .select_input  (row_out_input),
+        .select_layer  (row_layer),
+        .select_input  (row_input),
         .activation    (activation),
         .hidden_write  (hidden_write),
         .hidden_pair   (hidden_pair),

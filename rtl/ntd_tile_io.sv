@@ -30,6 +30,13 @@ module ntd_tile_io (
     output logic         row_out_bias_valid,
     output logic [2:0]   row_out_bias_index,
     output logic [47:0]  row_out_bias,
+    output logic         row_valid,       // copies for the tile's own logic
+    output logic [1:0]   row_layer,
+    output logic         row_first,
+    output logic         row_last,
+    output logic [4:0]   row_input,
+    output logic         row_group,
+    output logic [4:0]   row_shift,
 
     // TEXEL BUS
     input  logic         tex_in_valid,
@@ -82,6 +89,25 @@ module ntd_tile_io (
         row_out_shift      <= row_in_shift;
         row_out_bias_index <= row_in_bias_index;
         row_out_bias       <= row_in_bias;
+    end
+
+    // The control fields are registered twice side by side, so the copies that fan out inside the tile
+    // leave the output pins with a single load.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            row_valid <= 1'b0;
+        end else begin
+            row_valid <= row_in_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        row_layer <= row_in_layer;
+        row_first <= row_in_first;
+        row_last  <= row_in_last;
+        row_input <= row_in_input;
+        row_group <= row_in_group;
+        row_shift <= row_in_shift;
     end
 
     // TEXEL REGISTER
