@@ -28,15 +28,13 @@ foreach net [$block getNets] {
 }
 puts "tile hop nets kept as they are: $hops"
 
-# SCAN TIE
-# The tie that holds every SI low until the chains are stitched is left
-# unbuffered: repair would give each of its pins a buffer.
-set_dont_touch [get_nets scan_tie]
-
 # GLOBAL PLACEMENT
 # The strip is planned at 60%, and the channels take only port buffers,
 # repeaters and the column bases' registers.
 global_placement -timing_driven -density 0.65
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # PORT BUFFERS
 estimate_parasitics -placement

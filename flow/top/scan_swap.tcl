@@ -2,8 +2,8 @@
 # Each plain strip flop becomes the SDFH of its size and threshold. SDFH
 # has pins that DFFHQN lacks, so the flop is rebuilt under its own name
 # with its nets, SE on scan_en and SI on one tie cell. The strip's segments
-# are stitched into the chains by location after placement and take the
-# tie's place.
+# are stitched into the chains by location after global placement and take
+# the tie's place.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] scan_tie]
 set tie_net [odb::dbNet_create $block scan_tie]
