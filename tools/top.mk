@@ -58,7 +58,7 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 
 # PLACEMENT
 $(TOP_STAMPS)/place: $(TOP_DIR)/2_floorplan.odb FORCE
-	@scripts/content_stamp $@ $< $(TOP_SDC) $(TOP_SETTINGS) flow/top/place.tcl \
+	@scripts/content_stamp $@ $< $(TOP_SDC) $(TOP_SETTINGS) flow/top/place.tcl flow/top/scan_stitch.tcl \
 	    $(TOP_TILE_VIEWS)/ntd_tile_ss.lib $(TOP_TILE_VIEWS)/ntd_tile_ff.lib
 
 $(TOP_DIR)/3_place.odb: $(TOP_STAMPS)/place
