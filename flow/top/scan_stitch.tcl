@@ -1,9 +1,12 @@
 # STRIP SEGMENTS
 # Chain k runs from scan_in[k] through chain k%4 of three tiles to
-# scan_out[k]. The strip's scan flops join the chains ahead of the first
-# tile: they are ordered along the strip in slices 10 um wide, up one slice
-# and down the next, and cut into 16 segments from west to east. Each
-# segment goes to the chain whose first tile stands nearest it.
+# scan_out[k]. The strip's scan flops join the chains behind the last
+# tile, so that each scan_out port is driven from a strip flop near the
+# south edge and not across the tile columns. The flops are ordered along
+# the strip in slices 10 um wide, up one slice and down the next, and cut
+# into 16 segments from west to east. Each segment goes to the chain whose
+# last tile stands nearest it, and runs from east to west, towards the
+# scan pins.
 set block [ord::get_db_block]
 set slice [ord::microns_to_dbu 10.0]
 set flops {}
@@ -18,61 +21,61 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -index 1 $flops]
 set flops [lsort -integer -index 0 $flops]
 
-# Follows a net back through buffers and inverters to what drives it.
-proc driver_of {net} {
+# Follows a net forward through buffers and inverters to the port that it
+# reaches, if any.
+proc port_of {net} {
     while 1 {
-        set driver ""
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} {
+            return [lindex $bterms 0]
+        }
+        set next ""
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal]} {
+                        set next [$output getNet]
+                    }
+                }
             }
         }
-        if {$driver eq ""} {
-            return [lindex [$net getBTerms] 0]
+        if {$next eq "" || $next eq "NULL"} {
+            return ""
         }
-        set inst [$driver getInst]
-        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-            return $driver
-        }
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal]} {
-                set net [$iterm getNet]
-            }
-        }
+        set net $next
     }
 }
 
-# The first tile of each chain: its scan_in pins are fed from a port, not
-# by another tile.
-set heads {}
+# The last tile of each chain: its scan_out pins reach a port, not another
+# tile.
+set tails {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "ntd_tile"} {
         continue
     }
     foreach iterm [$inst getITerms] {
-        if {![string match scan_in* [[$iterm getMTerm] getName]]} {
-            continue
-        }
-        set driver [driver_of [$iterm getNet]]
-        if {[string match *dbBTerm* $driver]} {
-            lappend heads [list [lindex [$inst getLocation] 0] $iterm]
+        if {[string match scan_out* [[$iterm getMTerm] getName]] && [port_of [$iterm getNet]] ne ""} {
+            lappend tails [list [lindex [$inst getLocation] 0] $iterm]
         }
     }
 }
-if {[llength $heads] != 16} {
-    error "scan stitch: found [llength $heads] chain heads on the tiles, expected 16"
+if {[llength $tails] != 16} {
+    error "scan stitch: found [llength $tails] chain ends on the tiles, expected 16"
 }
-set heads [lsort -integer -index 0 $heads]
+set tails [lsort -integer -index 0 $tails]
 
 set count [llength $flops]
 set index 0
-foreach head $heads {
-    set tile_pin [lindex $head 1]
+foreach tail $tails {
+    set tile_pin [lindex $tail 1]
     set first [expr {$index * $count / 16}]
     set last [expr {($index + 1) * $count / 16 - 1}]
-    set from [$tile_pin getNet]
+    set to_port [$tile_pin getNet]
     $tile_pin disconnect
-    foreach flop [lrange $flops $first $last] {
+    set from [odb::dbNet_create $block "scan_tile_out_$index"]
+    $tile_pin connect $from
+    foreach flop [lreverse [lrange $flops $first $last]] {
         set inst [lindex $flop 2]
         set scan_input [$inst findITerm SI]
         $scan_input disconnect
@@ -84,11 +87,20 @@ foreach head $heads {
             $output connect $from
         }
     }
-    $tile_pin connect $from
+
+    # The last flop takes over the loads that led to the port.
+    foreach iterm [$to_port getITerms] {
+        $iterm disconnect
+        $iterm connect $from
+    }
+    foreach bterm [$to_port getBTerms] {
+        $bterm connect $from
+    }
+    odb::dbNet_destroy $to_port
     incr index
 }
 
 # The tie that held the scan inputs has nothing left to drive.
 odb::dbInst_destroy [$block findInst scan_tie]
 odb::dbNet_destroy [$block findNet scan_tie]
-puts "scan stitch: $count strip flops in 16 segments ahead of the tile chains"
+puts "scan stitch: $count strip flops in 16 segments behind the tile chains"
