@@ -20,11 +20,10 @@ EQCHECK_NETLIST = PLATFORM_DIR=$(PLATFORM_DIR) laypnr -threads 4 -exit tools/eqc
 EQCHECK_REFERENCE = gatesyn ref --threads 4
 EQCHECK_JOB = $(CURDIR)/tools/eqcheck/job.sh
 EQCHECK_TILE_BUDGET = 300
-EQCHECK_TOP_BUDGET = 900
+EQCHECK_TOP_BUDGET = 600
 
-# Writes the placed netlist of level $(1) and its functional copy, and
-# copies the synthesis stages that guide the proof.
-define eqcheck_inputs
+# Writes the placed netlist of level $(1) and its functional copy.
+define eqcheck_netlist
 	@rm -rf $(EQCHECK_DIR)/$(1)
 	@mkdir -p $(EQCHECK_DIR)/$(1)/inputs
 	@echo "equivalence: $(1) placed netlist"
@@ -32,7 +31,30 @@ define eqcheck_inputs
 	    CHECKED_NETLIST=$(EQCHECK_DIR)/$(1)/inputs/netlist.v \
 	    $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/$(1)/netlist.log 2>&1 \
 	    || (tail -20 $(EQCHECK_DIR)/$(1)/netlist.log; exit 1)
-	@if [ -d build/$(1)/synth_stages ]; then cp -r build/$(1)/synth_stages $(EQCHECK_DIR)/$(1)/inputs/stages; fi
+endef
+
+# Writes the reference of level $(1) from the RTL $(2) with options $(3).
+define eqcheck_reference
+	@echo "equivalence: $(1) reference"
+	@$(EQCHECK_REFERENCE) --top $(1) --remove-port scan_out $(3) \
+	    --findings $(EQCHECK_DIR)/$(1)/inputs/reference.findings \
+	    -o $(EQCHECK_DIR)/$(1)/inputs/reference.v $(2) \
+	    > $(EQCHECK_DIR)/$(1)/reference.log 2>&1 \
+	    || (tail -20 $(EQCHECK_DIR)/$(1)/reference.log; exit 1)
+endef
+
+# Copies the synthesis stages of level $(1), which guide the search, and
+# writes the job with wall budget $(2) and libraries $(3). The stages name
+# the black boxes without defining them, so each stage gets the boxes'
+# ports appended, or the checker reads none of them.
+define eqcheck_job
+	@if [ -d build/$(1)/synth_stages ]; then \
+	    cp -r build/$(1)/synth_stages $(EQCHECK_DIR)/$(1)/inputs/stages; \
+	    for stage in $(EQCHECK_DIR)/$(1)/inputs/stages/*.v; do \
+	        cat $(EQCHECK_DIR)/$(1)/inputs/reference.v.boxes >> $$stage; \
+	    done; \
+	fi
+	@cd $(EQCHECK_DIR)/$(1) && $(EQCHECK_JOB) $(1) $(2) inputs/stages inputs/reference.findings $(3) > job.yaml
 endef
 
 # Runs the job in folder $(1) and passes only on exit 0; 2 is no answer.
@@ -50,14 +72,9 @@ equivalence: tile_equivalence top_equivalence
 
 # TILE
 tile_equivalence: tile_place
-	$(call eqcheck_inputs,ntd_tile)
-	@$(EQCHECK_REFERENCE) --top ntd_tile --lib $(EQCHECK_CLOCK_GATE) --remove-port scan_out \
-	    --findings $(EQCHECK_DIR)/ntd_tile/inputs/reference.findings \
-	    -o $(EQCHECK_DIR)/ntd_tile/inputs/reference.v $(TILE_RTL) \
-	    > $(EQCHECK_DIR)/ntd_tile/reference.log 2>&1 \
-	    || (tail -20 $(EQCHECK_DIR)/ntd_tile/reference.log; exit 1)
-	@cd $(EQCHECK_DIR)/ntd_tile && $(EQCHECK_JOB) ntd_tile $(EQCHECK_TILE_BUDGET) inputs/stages \
-	    $(EQCHECK_CELLS) > job.yaml
+	$(call eqcheck_netlist,ntd_tile)
+	$(call eqcheck_reference,ntd_tile,$(TILE_RTL),--lib $(EQCHECK_CLOCK_GATE))
+	$(call eqcheck_job,ntd_tile,$(EQCHECK_TILE_BUDGET),$(EQCHECK_CELLS))
 	$(call eqcheck_prove,ntd_tile)
 
 # One NAND2 of the placed netlist becomes an AND2, so the proof must fail.
@@ -77,13 +94,7 @@ tile_equivalence_negative: tile_equivalence
 # TOP
 # The tile is a black box at its pins, as it is a macro in the netlist.
 top_equivalence: top_place
-	$(call eqcheck_inputs,ntd_top)
-	@$(EQCHECK_REFERENCE) --top ntd_top --lib $(EQCHECK_CLOCK_GATE) $(addprefix --lib ,$(EQCHECK_SRAMS)) \
-	    --blackbox ntd_tile --remove-port scan_out \
-	    --findings $(EQCHECK_DIR)/ntd_top/inputs/reference.findings \
-	    -o $(EQCHECK_DIR)/ntd_top/inputs/reference.v $(TOP_RTL) \
-	    > $(EQCHECK_DIR)/ntd_top/reference.log 2>&1 \
-	    || (tail -20 $(EQCHECK_DIR)/ntd_top/reference.log; exit 1)
-	@cd $(EQCHECK_DIR)/ntd_top && $(EQCHECK_JOB) ntd_top $(EQCHECK_TOP_BUDGET) inputs/stages \
-	    $(EQCHECK_CELLS) $(EQCHECK_SRAMS) > job.yaml
+	$(call eqcheck_netlist,ntd_top)
+	$(call eqcheck_reference,ntd_top,$(TOP_RTL),--lib $(EQCHECK_CLOCK_GATE) $(addprefix --lib ,$(EQCHECK_SRAMS)) --blackbox ntd_tile)
+	$(call eqcheck_job,ntd_top,$(EQCHECK_TOP_BUDGET),$(EQCHECK_CELLS) $(EQCHECK_SRAMS))
 	$(call eqcheck_prove,ntd_top)

@@ -3,7 +3,8 @@ set -eu
 top=$1
 budget=$2
 hints=$3
-shift 3
+findings=$4
+shift 4
 
 echo "input_paths:"
 echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"
@@ -20,7 +21,13 @@ echo "]"
 
 # FUNCTIONAL MODE
 echo "mode: replace"
-echo "golden_x: free"
+# Where the reference holds x (reads past an end, undriven nets, full or
+# parallel cases), the netlist may take any value there.
+if grep -q -E '^(x|undriven|full_case|parallel_case) ' "$findings"; then
+    echo "golden_x: dont_care"
+else
+    echo "golden_x: free"
+fi
 echo "coarse_cells: true"
 echo "clock: [clk]"
 echo "constants: {scan_en: 0}"

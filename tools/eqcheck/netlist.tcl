@@ -10,4 +10,58 @@ foreach bterm [$block getBTerms] {
         odb::dbBTerm_destroy $bterm
     }
 }
+
+# Follows a scan segment back from a net to the net that it starts from, a
+# port or a macro output, through scan flops and buffers.
+proc segment_start {net} {
+    set inverted 0
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master]} {
+            set net [[$inst findITerm SI] getNet]
+            set inverted 0
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[string match INV* $master]} {
+            set net [[$inst findITerm A] getNet]
+            set inverted [expr {!$inverted}]
+        } else {
+            error "scan segment through [$inst getName] ($master)"
+        }
+    }
+    if {$inverted} {
+        error "scan segment starts inverted at [$net getName]"
+    }
+    return $net
+}
+
+# TILE SCAN INPUTS
+# Layout threads the strip's scan flops into the chains ahead of a tile's
+# scan inputs. With scan_en low the tile reads none of them, and its own
+# proof leaves them free, so here each is fed again from where its segment
+# starts, as in the RTL, and the strip's flops keep their scan links.
+set relinked 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![string match {scan_in*} [[$iterm getMTerm] getName]]} continue
+        set start [segment_start [$iterm getNet]]
+        if {$start ne [$iterm getNet]} {
+            $iterm disconnect
+            $iterm connect $start
+            incr relinked
+        }
+    }
+}
+puts "functional copy: $relinked macro scan inputs fed from their segment starts"
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $::env(CHECKED_NETLIST)
