@@ -22,12 +22,17 @@ EQCHECK_JOB = $(CURDIR)/tools/eqcheck/job.sh
 EQCHECK_TILE_BUDGET = 300
 EQCHECK_TOP_BUDGET = 600
 
-# Writes the placed netlist of level $(1) and its functional copy.
+# LAST STAGES
+# Each level is proved on the database of the last stage that its flow has.
+EQCHECK_TILE_STAGE = 6_final
+EQCHECK_TOP_STAGE = 3_place
+
+# Writes the netlist of level $(1) at stage $(2) and its functional copy.
 define eqcheck_netlist
 	@rm -rf $(EQCHECK_DIR)/$(1)
 	@mkdir -p $(EQCHECK_DIR)/$(1)/inputs
-	@echo "equivalence: $(1) placed netlist"
-	@DATABASE=build/$(1)/3_place.odb NETLIST=$(EQCHECK_DIR)/$(1)/$(1)_place.v \
+	@echo "equivalence: $(1) netlist of $(2)"
+	@DATABASE=build/$(1)/$(2).odb NETLIST=$(EQCHECK_DIR)/$(1)/$(1)_$(2).v \
 	    CHECKED_NETLIST=$(EQCHECK_DIR)/$(1)/inputs/netlist.v \
 	    $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/$(1)/netlist.log 2>&1 \
 	    || (tail -20 $(EQCHECK_DIR)/$(1)/netlist.log; exit 1)
@@ -71,13 +76,13 @@ endef
 equivalence: tile_equivalence top_equivalence
 
 # TILE
-tile_equivalence: tile_place
-	$(call eqcheck_netlist,ntd_tile)
+tile_equivalence: $(TILE_DIR)/$(EQCHECK_TILE_STAGE).odb
+	$(call eqcheck_netlist,ntd_tile,$(EQCHECK_TILE_STAGE))
 	$(call eqcheck_reference,ntd_tile,$(TILE_RTL),--lib $(EQCHECK_CLOCK_GATE))
 	$(call eqcheck_job,ntd_tile,$(EQCHECK_TILE_BUDGET),$(EQCHECK_CELLS))
 	$(call eqcheck_prove,ntd_tile)
 
-# One NAND2 of the placed netlist becomes an AND2, so the proof must fail.
+# One NAND2 of the netlist becomes an AND2, so the proof must fail.
 tile_equivalence_negative: tile_equivalence
 	@rm -rf $(EQCHECK_DIR)/ntd_tile_negative
 	@mkdir -p $(EQCHECK_DIR)/ntd_tile_negative
@@ -93,8 +98,8 @@ tile_equivalence_negative: tile_equivalence
 
 # TOP
 # The tile is a black box at its pins, as it is a macro in the netlist.
-top_equivalence: top_place
-	$(call eqcheck_netlist,ntd_top)
+top_equivalence: $(TOP_DIR)/$(EQCHECK_TOP_STAGE).odb
+	$(call eqcheck_netlist,ntd_top,$(EQCHECK_TOP_STAGE))
 	$(call eqcheck_reference,ntd_top,$(TOP_RTL),--lib $(EQCHECK_CLOCK_GATE) $(addprefix --lib ,$(EQCHECK_SRAMS)) --blackbox ntd_tile)
 	$(call eqcheck_job,ntd_top,$(EQCHECK_TOP_BUDGET),$(EQCHECK_CELLS) $(EQCHECK_SRAMS))
 	$(call eqcheck_prove,ntd_top)

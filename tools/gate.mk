@@ -1,6 +1,8 @@
 # PATHS
 GATE_DIR = build/gate
 GATE_MODES = func shift
+GATE_TILE_STAGE = 3_place
+GATE_TOP_STAGE = 3_place
 PYTHON ?= python3
 
 # TOOLS
@@ -9,13 +11,14 @@ PYTHON ?= python3
 GATE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) REPORTS_DIR=$(GATE_DIR) TILE_ABSTRACT_DIR=build/ntd_tile/abstract
 GATE_PNR = laypnr -threads 4 -exit
 
-# Measures level $(1) in mode $(2) into its metrics file. A metrics file
-# from an earlier run is removed first, so a session that stops leaves none.
+# Measures level $(1) at stage $(3) in mode $(2) into its metrics file.
+# The metrics of an earlier run are removed first, so a session that stops
+# leaves none.
 define gate_run
 	@mkdir -p $(GATE_DIR)
 	@rm -f $(GATE_DIR)/$(1)_$(2).metrics
 	@echo "gate: $(1) $(2)"
-	@$(GATE_ENV) DESIGN_NAME=$(1) MODE=$(2) DEF_FILE=build/$(1)/3_place.def \
+	@$(GATE_ENV) DESIGN_NAME=$(1) MODE=$(2) DEF_FILE=build/$(1)/$(3).def \
 	    METRICS_FILE=$(GATE_DIR)/$(1)_$(2).metrics $(GATE_PNR) flow/gate.tcl \
 	    > $(GATE_DIR)/$(1)_$(2).log 2>&1 || (tail -30 $(GATE_DIR)/$(1)_$(2).log; exit 1)
 	@cat $(GATE_DIR)/$(1)_$(2).metrics
@@ -25,14 +28,14 @@ endef
 
 gate: tile_gate top_gate
 
-tile_gate: tile_place
-	$(call gate_run,ntd_tile,func)
-	$(call gate_run,ntd_tile,shift)
+tile_gate: $(TILE_DIR)/$(GATE_TILE_STAGE).odb
+	$(call gate_run,ntd_tile,func,$(GATE_TILE_STAGE))
+	$(call gate_run,ntd_tile,shift,$(GATE_TILE_STAGE))
 	$(PYTHON) scripts/check_gate.py --pending signoff/pending $(GATE_MODES:%=$(GATE_DIR)/ntd_tile_%.metrics)
 
-top_gate: top_place tile_abstract
-	$(call gate_run,ntd_top,func)
-	$(call gate_run,ntd_top,shift)
+top_gate: $(TOP_DIR)/$(GATE_TOP_STAGE).odb tile_abstract
+	$(call gate_run,ntd_top,func,$(GATE_TOP_STAGE))
+	$(call gate_run,ntd_top,shift,$(GATE_TOP_STAGE))
 	$(PYTHON) scripts/check_gate.py --pending signoff/pending $(GATE_MODES:%=$(GATE_DIR)/ntd_top_%.metrics)
 
 # NEGATIVE

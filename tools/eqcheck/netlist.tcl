@@ -1,10 +1,27 @@
 read_db $::env(DATABASE)
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $::env(NETLIST)
+set block [ord::get_db_block]
+
+# PHYSICAL CELLS
+# Taps and fill have supply pins alone and stay out of the netlist.
+set physical {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] in $physical} continue
+    set signals 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            incr signals
+        }
+    }
+    if {$signals == 0} {
+        lappend physical [$master getName]
+    }
+}
+write_verilog -remove_cells $physical $::env(NETLIST)
 
 # FUNCTIONAL COPY
 # The scan outputs are taken off, as they are off the reference; their
 # drivers stay behind as unread logic.
-set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
     if {[string match {scan_out*} [$bterm getName]]} {
         odb::dbBTerm_destroy $bterm
@@ -64,4 +81,4 @@ foreach inst [$block getInsts] {
     }
 }
 puts "functional copy: $relinked macro scan inputs fed from their segment starts"
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $::env(CHECKED_NETLIST)
+write_verilog -remove_cells $physical $::env(CHECKED_NETLIST)
