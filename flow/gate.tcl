@@ -80,10 +80,14 @@ if {$failed && $placement_faults == 0} {
 
 # MACROS
 # A macro is legal when it is placed, unrotated, inside the core, on the
-# site and row grid, and clear of every other macro.
+# manufacturing grid, on a row boundary, so that the rails beside it line
+# up, and clear of every other macro.
 set core [$block getCoreArea]
-set site_width [[lindex [$block getRows] 0] getSpacing]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set grid 1
+if {[[ord::get_db_tech] hasManufacturingGrid]} {
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+}
 set macro_report [open ${prefix}_macros.txt w]
 set macros {}
 set macro_faults 0
@@ -101,8 +105,11 @@ foreach inst [$block getInsts] {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         lappend faults "outside the core"
     }
-    if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
-        lappend faults "off the site grid"
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        lappend faults "off the manufacturing grid"
+    }
+    if {([$box yMin] - [$core yMin]) % $row_height} {
+        lappend faults "off the row grid"
     }
     foreach other $macros {
         set other_box [$other getBBox]
