@@ -6,14 +6,10 @@ PYTHON := python3
 PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
 export PLATFORM_DIR
 
-TILE_RTL := rtl/ntd_clock_gate.sv rtl/ntd_lane.sv rtl/ntd_act_regs.sv rtl/ntd_requant.sv \
-	rtl/ntd_tile_ctrl.sv rtl/ntd_tile_io.sv rtl/ntd_tile.sv
-TOP_RTL := $(filter-out $(TILE_RTL),$(wildcard rtl/*.sv)) $(TILE_RTL)
-
 include tools/tile.mk
--include tools/top.mk
--include tools/eqcheck.mk
--include tools/gate.mk
+include tools/top.mk
+include tools/gate.mk
+include tools/eqcheck.mk
 
 .PHONY: help ci lock bench mutants flow place early floorplan-check floorplan-check-negative equivalence signoff handoff clean FORCE
 
@@ -39,15 +35,18 @@ mutants:
 	signoff run signoff/ntd_top.toml --only mutants -j 8 --out $(BUILD)/signoff/ntd_top.mutants
 
 # FLOW
+# The tile goes to GDS first, since the top is placed against its routed
+# abstract. The top stops at placement until its routing stages exist.
 place: tile_place top_place
 
-flow: place
+flow: tile_final tile_abstract top_place
 
 early: tile_place top_place
 	signoff run signoff/ntd_tile.toml --early $(BUILD)/ntd_tile/3_place.def --out $(BUILD)/signoff/ntd_tile.early
 	signoff run signoff/ntd_top.toml --early $(BUILD)/ntd_top/3_place.def --out $(BUILD)/signoff/ntd_top.early
 
 floorplan-check: tile_place top_place
+	grep -q notch $(BUILD)/ntd_top/reports/2_floorplan_summary.txt
 	$(PYTHON) scripts/check_floorplan.py --level tile --def $(BUILD)/ntd_tile/3_place.def \
 		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 		$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -56,7 +55,8 @@ floorplan-check: tile_place top_place
 		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 		$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 		$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BUILD)/ntd_tile/abstract/ntd_tile.lef \
-		--scripts $(wildcard flow/top/*.tcl)
+		--scripts $(wildcard flow/top/*.tcl) \
+		--notch $$(awk '/^notch_um/ {gsub(/[(),]/, " "); print $$6, $$7}' $(BUILD)/ntd_top/reports/2_floorplan_summary.txt)
 
 # One output pin moved by a track must fail the tile's floorplan check
 floorplan-check-negative: tile_place
@@ -68,8 +68,15 @@ floorplan-check-negative: tile_place
 		$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 # LANDING CHECKS
-ci: lock bench mutants place early floorplan-check equivalence
-	@echo "CI PASS"
+CI_CHECKS := lock bench mutants flow early floorplan-check floorplan-check-negative \
+	gate gate_negative equivalence tile_equivalence_negative
+
+ci:
+	@passed=0; for check in $(CI_CHECKS); do \
+	    echo "=== $$check"; \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	    else echo "ci: $$check failed"; echo "ci: $$passed passed, 1 failed"; exit 1; fi; \
+	done; echo "ci: $$passed passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)/ntd_tile $(BUILD)/ntd_top $(BUILD)/signoff
