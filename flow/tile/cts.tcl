@@ -25,12 +25,14 @@ read_sdc constraints/ntd_tile_func.sdc
 
 # REPAIR
 # scan_en is left free while repairing, so that the scan shift paths get
-# their hold repair too. Hold keeps 5 ps in hand for the top's flat timing.
+# their hold repair too. Hold keeps 10 ps in hand, because extraction took
+# 4 ps of a 5 ps margin, and flat timing at the top reads hold inside a
+# block a few picoseconds worse.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
 # DETAILED PLACEMENT

@@ -21,7 +21,7 @@ unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion.rpt
 set_case_analysis 0 [get_ports scan_en]
@@ -37,9 +37,11 @@ if {$setup_slack < -14.0 || $hold_slack < -5.0} {
 }
 
 # DETAILED ROUTE
+# Wires start on M2 as in global routing: an M1 wire over a cell pin can
+# leave the pin's contact narrower than the metal above it.
 detailed_route \
     -output_drc $reports/5_route_drc.rpt \
-    -bottom_routing_layer M1 \
+    -bottom_routing_layer M2 \
     -top_routing_layer M6 \
     -droute_end_iter 64
 
