@@ -8,7 +8,7 @@ read_def $::env(RESULTS_DIR)/6_final.def
 # ROUTING PICTURE
 # Signal and clock wires on M2 to M6 over the cells; the supply grid, M1
 # and fill would cover them.
-save_image -resolution 0.15 \
+save_image -resolution 0.16 \
     -display_option {Layers/M1 false} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
