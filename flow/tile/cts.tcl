@@ -8,14 +8,14 @@ source $platform/setRC.tcl
 # CLOCK TREE
 # The tree is estimated on M5, whose resistance is well under the
 # platform's clock value. Its insertion counts against the chip's limit
-# at the top, so it is built from strong buffers, and skew is bounded so
-# that the tree is not spent on timing.
+# at the top, so it is built from strong buffers. CTS_ARGS carries the
+# tree builder's own bounds on slew and skew, which keep the tree from
+# being spent on timing.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
     -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx12f_ASAP7_75t_L} \
-    -max_slew 50 \
-    -max_skew 25
+    {*}$::env(CTS_ARGS)
 
 # PORT BUDGETS
 # The constraints are read again so that the port delays count from the

@@ -13,6 +13,5 @@ write_verilog $results/6_final.v
 # EXTRACTION
 # The kit's extraction rules hold a single model, so one SPEF serves the
 # slow, typical and fast corners alike.
-set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef

@@ -47,7 +47,8 @@ detailed_route \
 
 # FILL
 # Plain fillers of each threshold: they carry no metal but the rails.
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL \
+    FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
@@ -61,7 +62,6 @@ check_antennas -report_file $reports/5_route_antennas.rpt
 write_db $results/5_route.odb
 write_def $results/5_route.def
 
-set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/5_route.spef
 read_spef $results/5_route.spef

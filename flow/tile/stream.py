@@ -39,5 +39,8 @@ orphans = [cell.name for cell in stream.each_cell() if cell.name != top and cell
 if empty or orphans:
     sys.exit(f"stream: cells without layout {empty}, cells outside the tile {orphans}")
 
-stream.write(f"{results}/6_final.gds")
+# Without time stamps the same layout always streams to the same file.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+stream.write(f"{results}/6_final.gds", save)
 print(f"stream: {stream.cells()} cells written to {results}/6_final.gds")
