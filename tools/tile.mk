@@ -78,11 +78,15 @@ $(TILE_DIR)/3_scan.odb: $(TILE_STAMPS)/scan
 	@cat $(TILE_DIR)/reports/scan_chains.txt $(TILE_DIR)/reports/3_scan_summary.txt
 
 # CLOCK TREE
+# laypnr's tree builder takes a slew aim at the registers and a skew bound,
+# which keeps it from spending skew on timing.
+TILE_CTS_ARGS = -max_slew 50 -max_skew 25
+
 $(TILE_STAMPS)/cts: $(TILE_DIR)/3_scan.odb FORCE
-	@scripts/content_stamp $@ $< $(TILE_SDC) $(TILE_SETTINGS) flow/tile/cts.tcl
+	@scripts/content_stamp $@ $< $(TILE_SDC) $(TILE_SETTINGS) flow/tile/cts.tcl tools/tile.mk
 
 $(TILE_DIR)/4_cts.odb: $(TILE_STAMPS)/cts
-	$(call tile_run,$(TILE_PNR) flow/tile/cts.tcl,4_cts)
+	$(call tile_run,CTS_ARGS="$(TILE_CTS_ARGS)" $(TILE_PNR) flow/tile/cts.tcl,4_cts)
 	@cat $(TILE_DIR)/reports/4_cts_summary.txt
 
 # ROUTING
