@@ -130,8 +130,12 @@ the one with the lower address in ``fill_data[63:0]``.
   low for one cycle. A coarse load with ``fill_valid`` held high takes 256
   cycles.
 
-``fill_ready`` is high only while a load is armed and its last beat has
-not been accepted. Fill beats offered with no load armed wait.
+A load is armed when it reaches the head of the intake and no earlier load
+is unfinished. ``fill_ready`` is high only while a load is armed and its
+last beat has not been accepted. Fill beats offered with no load armed
+wait. A load accepted at the port while an earlier one is still armed is
+armed only after the earlier load's last beat is written, so fill beats
+always go to the oldest unfinished load.
 
 Weight rows and the network
 ---------------------------
@@ -205,8 +209,13 @@ block returns within 128 cycles when ``res_ready`` is high.
 Ordering rules
 --------------
 
-Requests are taken in order. When a rule below blocks the request at the
-head, ``req_ready`` stays low and no later request passes it.
+Requests take effect in the order they are accepted. The intake holds two
+requests, the head and one behind it, so that ``req_ready`` can come from a
+register. When a rule below blocks the head, one more request can still be
+accepted, and ``req_ready`` then stays low until the head moves. No request
+takes effect before an earlier one. A rule below that says a request is
+held therefore means that it waits at the head, whether or not it has been
+accepted at the port.
 
 =====================================  ==============================================================
 Case                                   Outcome
