@@ -149,8 +149,12 @@ $blockage setSoft
 # All SRAM pins lie on one vertical edge, so every SRAM is R0 (pins west)
 # or MY (pins east), and each pair faces a logic gap between them. From
 # the east edge: three latent buffer pairs under the short columns, backs
-# touching, then the weight store pair at the middle with the row register
-# between them.
+# touching. The weight store pair stands at the west edge, under c0, with
+# the row register between them, and the row trunk runs east from there.
+# Only M6 runs east and west over a weight SRAM, which fills the strip's
+# height: in the middle of the strip it would stand across all the traffic
+# between the west logic and the east columns, more than M6 and the
+# channel above can carry.
 set gap [round_up [ord::microns_to_dbu 20.0] $site_width]
 set keepout [ord::microns_to_dbu 2.16]
 set latent {}
@@ -172,7 +176,6 @@ set pairs {}
 foreach {west east} [lsort -dictionary $latent] {
     set pairs [linsert $pairs 0 [list $west $east]]
 }
-lappend pairs [lsort -dictionary $weight]
 set cursor $die_width
 foreach pair $pairs {
     lassign $pair west east
@@ -186,6 +189,12 @@ foreach pair $pairs {
     set cursor $x
     puts "SRAM pair $west (MY) and $east (R0)"
 }
+lassign [lsort -dictionary $weight] west east
+place_macro -macro_name $west -orientation MY -location {0 0}
+set width [[[$block findInst $west] getMaster] getWidth]
+set x [round_up [expr {$width + $gap}] $site_width]
+place_macro -macro_name $east -orientation R0 -location [list [ord::dbu_to_microns $x] 0]
+puts "SRAM pair $west (MY) and $east (R0)"
 
 # KEEP-OUTS
 # Cells keep clear of the SRAMs' pin edges, so the router can reach the

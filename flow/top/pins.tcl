@@ -93,9 +93,9 @@ place_pin_group req_* M7 $over_c2 8 [expr {$notch_y - $pin_length}] $notch_y
 place_pin_group fill_* M7 $over_c3 8 [expr {$notch_y - $pin_length}] $notch_y
 
 # SOUTH EDGE
-# The clock enters at the middle, in the row register's gap between the
-# weight SRAMs. Results and reset leave under the c0 to c1 channel, where
-# the result collector and reset synchronizer sit, and scan under c0.
+# The clock enters at the middle, where its trunk starts. Results and
+# reset leave under the c0 to c1 channel, where the result collector and
+# reset synchronizer sit, and scan under c0.
 place_pin_group clk M5 [expr {$die_width / 2}] 1 0 $pin_length
 place_pin_group res_* M5 [expr {$column_pitch - $channel_x / 2}] 4 0 $pin_length
 place_pin_group rst_n M5 [expr {$column_pitch - $channel_x / 2 - [ord::microns_to_dbu 12.0]}] 1 0 $pin_length
