@@ -29,8 +29,10 @@ buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
 # REPAIR
 # scan_en is held by case analysis, and its load of every scan flop still
-# needs a buffer tree.
-repair_design -case_ports
+# needs a buffer tree, so the case is lifted while repair runs.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # DETAILED PLACEMENT
 detailed_placement
