@@ -27,8 +27,7 @@ module ntd_req_intake #(
     input  logic        queue_pop_set,
     input  logic        weights_done,        // a wave has read its last weight row
     input  logic        weights_done_set,
-    input  logic [3:0]  weights_done_count,
-    input  logic        weight_accept        // weight store takes a beat next cycle
+    input  logic [3:0]  weights_done_count
 );
 
     localparam logic [1:0] KIND_TEXEL  = 2'd0;
@@ -40,13 +39,10 @@ module ntd_req_intake #(
 
     logic        req_ready_q;
     logic        push;
-    logic        pop;
-    logic        head_valid;
-    logic        head_valid_next;
-    logic [95:0] head;
-    logic        spare_valid;
-    logic        spare_valid_next;
-    logic [95:0] spare;
+    logic        taken;           // look holds the request taken at the last edge
+    logic        look_valid;      // look holds a request that waits at the port
+    logic [95:0] look;
+    logic        open;
 
     logic [1:0]  kind;
     logic        texel_set;
@@ -64,58 +60,48 @@ module ntd_req_intake #(
     logic [1:0]  armed_grid;
     logic [7:0]  sequence_count;
 
-    // REQUEST BUFFER
+    // REQUEST PORT
+    // A held request is never taken. While no rule can hold any request, the
+    // port is open and req_ready stays high. Otherwise a request waits with
+    // req_ready low for a cycle while the look register captures it and the
+    // rules judge it. Until a transfer only releases change the counters, so
+    // a judgement stays true. A request is issued in the cycle after its
+    // transfer, and req_ready is low for two cycles after a transfer, which
+    // spaces requests three cycles apart, the length of a weight beat's
+    // read-modify-write.
     assign req_ready = req_ready_q;
     assign push      = req_valid && req_ready;
 
-    always_comb begin
-        if (spare_valid) begin
-            head_valid_next  = 1'b1;
-            spare_valid_next = !pop;
-        end else if (head_valid && !pop) begin
-            head_valid_next  = 1'b1;
-            spare_valid_next = push;
-        end else begin
-            head_valid_next  = push;
-            spare_valid_next = 1'b0;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            head_valid  <= 1'b0;
-            spare_valid <= 1'b0;
-        end else begin
-            head_valid  <= head_valid_next;
-            spare_valid <= spare_valid_next;
-        end
-    end
+    assign open = !taken
+               && !load_armed
+               && front_reads == 3'd0
+               && pending[0] == 6'd0
+               && pending[1] == 6'd0
+               && credits[0] != 4'(QUEUE_DEPTH)
+               && credits[1] != 4'(QUEUE_DEPTH);
 
     always_ff @(posedge clk) begin
         if (reset || !port_enable) begin
+            taken       <= 1'b0;
+            look_valid  <= 1'b0;
             req_ready_q <= 1'b0;
         end else begin
-            req_ready_q <= !spare_valid_next;
+            taken       <= push;
+            look_valid  <= req_valid && !req_ready_q;
+            req_ready_q <= !push && (open || (look_valid && !taken && !blocked));
         end
     end
 
-    // Both data registers load without looking at req_valid, so the port
-    // input only reaches the valid flags.
     always_ff @(posedge clk) begin
-        if (pop || !head_valid) begin
-            head <= spare_valid ? spare : req_data;
-        end
-        if (!spare_valid) begin
-            spare <= req_data;
-        end
+        look <= req_data;
     end
 
-    // HEAD DECODE
-    assign kind         = head[1:0];
-    assign texel_set    = head[12];
-    assign texel_region = head[95];
-    assign config_set   = head[2];
-    assign load_grid    = head[3:2];
+    // RULES
+    assign kind         = look[1:0];
+    assign texel_set    = look[12];
+    assign texel_region = look[95];
+    assign config_set   = look[2];
+    assign load_grid    = look[3:2];
 
     always_comb begin
         case (kind)
@@ -125,7 +111,7 @@ module ntd_req_intake #(
                        || (load_armed && armed_grid == {texel_region, !texel_region});
             end
             KIND_WEIGHT: begin
-                blocked = pending[config_set] != 6'd0 || !weight_accept;
+                blocked = pending[config_set] != 6'd0;
             end
             KIND_BIAS: begin
                 blocked = pending[config_set] != 6'd0;
@@ -136,9 +122,8 @@ module ntd_req_intake #(
         endcase
     end
 
-    assign pop       = head_valid && !blocked;
-    assign pop_texel = pop && kind == KIND_TEXEL;
-    assign pop_load  = pop && kind == KIND_LOAD;
+    assign pop_texel = taken && kind == KIND_TEXEL;
+    assign pop_load  = taken && kind == KIND_LOAD;
 
     // ISSUE REGISTER
     always_ff @(posedge clk) begin
@@ -149,16 +134,16 @@ module ntd_req_intake #(
             load_valid   <= 1'b0;
         end else begin
             texel_valid  <= pop_texel;
-            weight_valid <= pop && kind == KIND_WEIGHT;
-            bias_valid   <= pop && kind == KIND_BIAS;
+            weight_valid <= taken && kind == KIND_WEIGHT;
+            bias_valid   <= taken && kind == KIND_BIAS;
             load_valid   <= pop_load;
         end
     end
 
     always_ff @(posedge clk) begin
-        issue_data     <= head;
+        issue_data     <= look;
         texel_sequence <= sequence_count;
-        texel_mix      <= head[20:13] ^ {head[28:25], head[32:29]} ^ head[44:37] ^ {head[24:21], head[36:33]};
+        texel_mix      <= look[20:13] ^ {look[28:25], look[32:29]} ^ look[44:37] ^ {look[24:21], look[36:33]};
     end
 
     // TEXEL NUMBERING

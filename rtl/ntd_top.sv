@@ -59,7 +59,6 @@ module ntd_top #(
     logic        weights_done;
     logic        weights_done_set;
     logic [3:0]  weights_done_count;
-    logic        weight_accept;
 
     ntd_req_intake #(
         .QUEUE_DEPTH (QUEUE_DEPTH)
@@ -83,8 +82,7 @@ module ntd_top #(
         .queue_pop_set      (pop_set),
         .weights_done       (weights_done),
         .weights_done_set   (weights_done_set),
-        .weights_done_count (weights_done_count),
-        .weight_accept      (weight_accept)
+        .weights_done_count (weights_done_count)
     );
 
     // SAMPLE SELECTION
@@ -274,7 +272,6 @@ module ntd_top #(
         .weight_valid       (weight_valid),
         .bias_valid         (bias_valid),
         .config_data        (issue_data),
-        .weight_accept      (weight_accept),
         .rmw_busy           (rmw_busy),
         .start_valid        (start_valid),
         .start_set          (start_set),

@@ -11,7 +11,6 @@ module ntd_weight_store #(
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [95:0]  config_data,
     /* verilator lint_on UNUSEDSIGNAL */
-    output logic         weight_accept,       // a beat may arrive next cycle
     output logic [1:0]   rmw_busy,
 
     // WAVE CONTROL
@@ -195,9 +194,6 @@ module ntd_weight_store #(
     assign beat_set = config_data[2];
     assign beat_row = config_data[8:3];
     assign rmw_take = weight_valid && (rmw_state == RMW_IDLE || rmw_state == RMW_WRITE);
-
-    assign weight_accept = rmw_state == RMW_CAPTURE
-                        || ((rmw_state == RMW_IDLE || rmw_state == RMW_WRITE) && !weight_valid);
 
     always_comb begin
         for (int s = 0; s < 2; s++) begin
@@ -472,6 +468,11 @@ module ntd_weight_store #(
         weights_done_set   <= set_c;
         weights_done_count <= count_c;
     end
+
+    // The intake issues at most one request every three cycles, which is the
+    // length of a read-modify-write.
+    beat_while_busy : assert property (@(posedge clk) disable iff (reset) !(weight_valid && !rmw_take))
+        else $error("weight beat while the previous one is still being written");
 
     stream_during_rmw : assert property (@(posedge clk) disable iff (reset)
         !(memory_write[0] && active_a && set_a == 1'b0 && step_a.read) && !(memory_write[1] && active_a && set_a == 1'b1 && step_a.read))
