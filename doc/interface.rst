@@ -130,12 +130,11 @@ the one with the lower address in ``fill_data[63:0]``.
   low for one cycle. A coarse load with ``fill_valid`` held high takes 256
   cycles.
 
-A load is armed when it reaches the head of the intake and no earlier load
-is unfinished. ``fill_ready`` is high only while a load is armed and its
+A load is armed when it is accepted, which needs every earlier load to be
+finished. ``fill_ready`` is high only while a load is armed and its
 last beat has not been accepted. Fill beats offered with no load armed
-wait. A load accepted at the port while an earlier one is still armed is
-armed only after the earlier load's last beat is written, so fill beats
-always go to the oldest unfinished load.
+wait. A second load waits at the port until the earlier load's last beat is
+written, so fill beats always go to the only unfinished load.
 
 Weight rows and the network
 ---------------------------
@@ -209,13 +208,9 @@ block returns within 128 cycles when ``res_ready`` is high.
 Ordering rules
 --------------
 
-Requests take effect in the order they are accepted. The intake holds two
-requests, the head and one behind it, so that ``req_ready`` can come from a
-register. When a rule below blocks the head, one more request can still be
-accepted, and ``req_ready`` then stays low until the head moves. No request
-takes effect before an earlier one. A rule below that says a request is
-held therefore means that it waits at the head, whether or not it has been
-accepted at the port.
+Requests are taken in order, and each takes effect before any later one.
+When a rule below holds a request, it stays at the port with ``req_ready``
+low, and no later request passes it.
 
 =====================================  ==============================================================
 Case                                   Outcome
