@@ -46,7 +46,7 @@ module ntd_latent_buf #(
     logic         write_last;
     logic         write_last_upper;
     logic [7:0]   write_address;
-    logic         write_odd_row;
+    logic [5:0]   write_select;     // macros that the beat writes
 
     logic [5:0]   memory_enable;
     logic [5:0]   memory_write;
@@ -117,11 +117,12 @@ module ntd_latent_buf #(
             fill_data_q <= fill_data;
         end
         if (accept) begin
-            write_odd_row <= beat[4];
             if (grid == GRID_FINE) begin
                 write_address <= {beat[8:5], beat[3:0]};
+                write_select  <= beat[4] ? 6'b001100 : 6'b000011;
             end else begin
                 write_address <= {beat[6:3], beat[2:0], 1'b0};
+                write_select  <= {grid == 2'd2, grid == 2'd1, 4'b0000};
             end
         end
     end
@@ -129,13 +130,13 @@ module ntd_latent_buf #(
     // MEMORY PORTS
     always_comb begin
         for (int b = 0; b < 4; b++) begin
-            memory_write[b]      = write_lower && grid == GRID_FINE && write_odd_row == b[1];
+            memory_write[b]      = write_lower && write_select[b];
             memory_enable[b]     = memory_write[b] || (read_valid && fine_bank == b[1:0]);
             memory_address[b]    = memory_write[b] ? write_address : fine_address;
             memory_write_data[b] = b[0] ? fill_data_q[127:64] : fill_data_q[63:0];
         end
         for (int r = 0; r < 2; r++) begin
-            memory_write[4+r]      = (write_lower || write_upper) && grid == 2'(r + 1);
+            memory_write[4+r]      = (write_lower || write_upper) && write_select[4+r];
             memory_enable[4+r]     = memory_write[4+r] || (read_valid && coarse_region == r[0]);
             memory_address[4+r]    = memory_write[4+r] ? {write_address[7:1], write_upper} : coarse_address;
             memory_write_data[4+r] = write_upper ? fill_data_q[127:64] : fill_data_q[63:0];

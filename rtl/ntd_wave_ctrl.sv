@@ -49,8 +49,8 @@ module ntd_wave_ctrl #(
     localparam int L3_START      = 24 * GROUPS + 4 + 32 * GROUPS + 4;
     localparam int PRELOAD_PHASE = L3_START + 8;
 
-    // Formation waits until the running wave's row stage is past PRELOAD_PHASE;
-    // the address stage that stream_phase counts runs three cycles ahead of it.
+    // Formation waits until the running wave's row stage is past PRELOAD_PHASE,
+    // and the address stage that stream_phase counts runs three cycles ahead.
     localparam int FORM_PHASE    = PRELOAD_PHASE + 3;
 
     localparam int ENTRY_WIDTH   = 192 + 10 + 8;

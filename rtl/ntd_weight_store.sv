@@ -384,7 +384,7 @@ module ntd_weight_store #(
 
     // BIAS BEATS
     // A wave sends its own layer 2 and layer 3 biases early in the layer
-    // before; the beat is chosen at stage B and read out at stage C.
+    // before. The beat is chosen at stage B and read out at stage C.
     logic       own_beat_valid_c;
     logic [4:0] own_beat_group_c;
     logic [2:0] own_beat_index_c;
