@@ -273,8 +273,15 @@ package ntd_model_pkg;
     longint count_coarse_clamp;
     longint count_round_half;
 
+    // LAST NETWORK PASS
+    int hidden_first[32];
+    int hidden_second[32];
+    bit counting = 1;
+
     function void count_requantize(longint accumulator, int shift_amount, bit hidden);
       longint rounded;
+      if (!counting)
+        return;
       if (shift_amount >= 24)
         count_large_shift++;
       if (shift_amount == 0)
@@ -321,6 +328,7 @@ package ntd_model_pkg;
           overflow = 1;
         count_requantize(accumulator, shift[set][0], 1);
         hidden1[j] = requantize(accumulator, shift[set][0], 1);
+        hidden_first[j] = hidden1[j];
       end
 
       // layer 2
@@ -332,6 +340,7 @@ package ntd_model_pkg;
           overflow = 1;
         count_requantize(accumulator, shift[set][1], 1);
         hidden2[j] = requantize(accumulator, shift[set][1], 1);
+        hidden_second[j] = hidden2[j];
       end
 
       // layer 3
@@ -386,6 +395,8 @@ package ntd_model_pkg;
 
     function void count_clamps(texel_t texel);
       bit [7:0] hash;
+      if (!counting)
+        return;
       hash = texel_hash(texel.x, texel.y, texel.frame);
       if (texel.fu[12:8] == 31 && compare_u(hash) < texel.fu[7:0])
         count_fine_clamp++;
@@ -405,10 +416,20 @@ package ntd_model_pkg;
       known = network_known(texel.set);
       known &= fine_known[view.fine_y][view.fine_x];
       known &= coarse_known[texel.region][view.coarse_y][view.coarse_x];
-      count_texels++;
+      if (counting)
+        count_texels++;
       count_clamps(texel);
       overflow = network(texel.set, view.inputs, result);
       return known;
+    endfunction
+
+    // Runs a texel on the current state for its hidden values, uncounted.
+    function void peek(texel_t texel);
+      bit [63:0] result;
+      bit overflow;
+      counting = 0;
+      void'(texel_result(texel, result, overflow));
+      counting = 1;
     endfunction
 
     // STATE UPDATES

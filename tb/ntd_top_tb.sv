@@ -49,10 +49,11 @@ module ntd_top_tb;
   real sample_ns;
   bit settings_done = 0;
   bit trace = 0;
+  logic [3:0] traced_handshake;
   ntd_model model;
   ntd_random rng;
 
-  localparam longint EDGE_LIMIT = 40000;
+  localparam longint EDGE_LIMIT = 60000;
   localparam int STALL_LIMIT = 2000;
   localparam int QUIET_CYCLES = 64;
   localparam int ERROR_LIMIT = 30;
@@ -104,11 +105,15 @@ module ntd_top_tb;
   longint quiet_edge = -1;
   longint last_request_edge = 0;
   longint last_fill_edge = -1000;
-  longint previous_fill_edge = -1000;
   longint first_ready_edge = -1;
   bit waiting_first_ready = 0;
   bit first_ready_taken = 0;
   int stall_cycles = 0;
+  longint low_edge = 0;
+  longint high_edge = 0;
+  int late_requests = 0;
+  int late_beats = 0;
+  int late_results = 0;
 
   bit result_held = 0;
   bit [63:0] held_data;
@@ -231,7 +236,19 @@ module ntd_top_tb;
     resolved_t done;
 
     e = edge_now + 1;
+    if (trace && {req_ready, fill_ready, res_valid, rst_n} != traced_handshake)
+      $display("edge %0d: rst_n %b req_ready %b fill_ready %b res_valid %b", e, rst_n, req_ready, fill_ready,
+               res_valid);
+    traced_handshake = {req_ready, fill_ready, res_valid, rst_n};
     reset_samples = {reset_samples[6:0], rst_n};
+    if (!reset_samples[0] && reset_samples[1]) begin
+      low_edge = e;
+      late_requests = 0;
+      late_beats = 0;
+      late_results = 0;
+    end
+    if (reset_samples[0] && !reset_samples[1])
+      high_edge = e;
     reset_applied = !reset_samples[4];
     outputs_low = !reset_samples[4] || !reset_samples[5];
     if (reset_applied)
@@ -247,6 +264,9 @@ module ntd_top_tb;
 
     if (reset_applied) begin
       if (!in_reset) begin
+        if (reset_count > 0)
+          $display("reset: rst_n sampled low from edge %0d, applied at %0d, taken in between: %0d requests, %0d beats, %0d results",
+                   low_edge, e, late_requests, late_beats, late_results);
         model.apply_reset(quiet_edge);
         expected_queue.delete();
         reset_count++;
@@ -309,7 +329,6 @@ module ntd_top_tb;
       problem = model.apply_fill(fill_data, e);
       if (problem != "")
         fail(problem);
-      previous_fill_edge = last_fill_edge;
       last_fill_edge = e;
       fill_edges.push_back(e);
       beats_accepted++;
@@ -330,7 +349,13 @@ module ntd_top_tb;
       waiting_first_ready = 0;
       first_ready_edge = e;
       first_ready_taken = req_valid;
+      if (reset_count > 1)
+        $display("reset: rst_n sampled high from edge %0d, req_ready first high at %0d, earliest allowed %0d, request waiting %0d",
+                 high_edge, e, high_edge + 5, req_valid);
     end
+    late_requests += int'(req_transfer);
+    late_beats += int'(fill_transfer);
+    late_results += int'(res_transfer);
     if (req_transfer) begin
       if ($isunknown(req_data))
         fail("bench sent an unknown request");

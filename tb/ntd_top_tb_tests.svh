@@ -178,16 +178,26 @@
   task automatic reload_unknown();
     bit fine_missing;
     bit coarse_missing[2];
+    int rows;
+    int settings;
+    rows = 0;
+    settings = 0;
     for (int set = 0; set < 2; set++) begin
       for (int row = 0; row < 64; row++)
-        if (model.weight_known[set][row] != 4'b1111)
+        if (model.weight_known[set][row] != 4'b1111) begin
           for (int quarter = 0; quarter < 4; quarter++)
             send_quarter(1'(set), row, quarter);
+          rows++;
+        end
       for (int index = 0; index < 72; index++)
-        if (!model.bias_known[set][index])
+        if (!model.bias_known[set][index]) begin
           send(config_packet(1'(set), index, random_bias(0), rng.random96()));
-      if (!model.shift_known[set][0] || !model.shift_known[set][1] || !model.shift_known[set][2])
+          settings++;
+        end
+      if (!model.shift_known[set][0] || !model.shift_known[set][1] || !model.shift_known[set][2]) begin
         send_typical_shifts(1'(set));
+        settings += 3;
+      end
     end
     fine_missing = 0;
     coarse_missing[0] = 0;
@@ -201,6 +211,8 @@
         for (int x = 0; x < 16; x++)
           if (!model.coarse_known[region][y][x])
             coarse_missing[region] = 1;
+    $display("reload after reset: %0d weight rows, %0d biases and shifts, fine %0d, coarse %0d %0d", rows, settings,
+             fine_missing, coarse_missing[0], coarse_missing[1]);
     if (fine_missing) begin
       send_load(GRID_FINE);
       wait_load_done();
@@ -334,6 +346,30 @@
     return changes;
   endfunction
 
+  // The row of the given layer that carries the probe's largest input.
+  function automatic int probe_row(texel_t probe, int layer);
+    texel_view_t view;
+    int best;
+    int value;
+    int row;
+    model.peek(probe);
+    view = model.texel_view(probe);
+    best = -1;
+    row = 0;
+    for (int i = 0; i < 32; i++) begin
+      case (layer)
+        0: value = (i < 24) ? ((view.inputs[i] < 0) ? -view.inputs[i] : view.inputs[i]) : -1;
+        1: value = model.hidden_first[i];
+        default: value = model.hidden_second[i];
+      endcase
+      if (value > best) begin
+        best = value;
+        row = (layer == 0) ? i : (layer == 1) ? 24 + i : 56 + i / 4;
+      end
+    end
+    return row;
+  endfunction
+
   task automatic test_reload();
     texel_t probe;
     int rows[6];
@@ -363,12 +399,8 @@
     wait_drained();
 
     // texels between the quarter beats of one row
-    rows[0] = rng.random_range(0, 15);
-    rows[1] = rng.random_range(16, 23);
-    rows[2] = rng.random_range(24, 39);
-    rows[3] = rng.random_range(40, 55);
-    rows[4] = rng.random_range(56, 59);
-    rows[5] = rng.random_range(60, 63);
+    // Each row is picked where the probe texel's input to it is large, so
+    // that a beat has a fair chance to show in the result.
     changes = 0;
     pairs = 0;
     clear_records();
@@ -376,6 +408,7 @@
       set = 1'(r % 2);
       probe = random_texel(set, 1'(rng.random_below(2)));
       probe.fu[7:0] = 8'h7F;
+      rows[r] = probe_row(probe, r % 3);
       first = texels_sent;
       send_texel(probe);
       for (int quarter = 0; quarter < 4; quarter++) begin
@@ -459,6 +492,7 @@
   task automatic test_latents();
     int position;
     send_network(0);
+    send_network(1);
     wait_drained();
 
     // beats offered with no load armed wait
@@ -513,12 +547,12 @@
       send_texel(random_texel(0, 1'(rng.random_below(2))));
     wait_drained();
 
-    // every coarse address, half the fine grid
+    // every fine latent once, every coarse latent twice
     clear_records();
     fill_gap_percent = 0;
-    for (int k = 0; k < 512; k++) begin
+    for (int k = 0; k < 1024; k++) begin
       position = (k * 37) % 1024;
-      send_texel(aimed_texel(0, 1'(k % 2), position % 32, position / 32, (k / 2) % 16, (k / 2) / 16));
+      send_texel(aimed_texel(1'(k / 512), 1'(k % 2), position % 32, position / 32, (k / 2) % 16, ((k / 2) / 16) % 16));
     end
     wait_drained();
     report_statistics();
@@ -745,8 +779,14 @@
 
   // A load armed by the request that waited through the reset gets fresh beats.
   task automatic wait_ready_after_reset();
-    while (reset_count == pulse_reset_count || in_reset || waiting_first_ready)
+    int waited;
+    waited = 0;
+    while (reset_count == pulse_reset_count || in_reset || waiting_first_ready) begin
       @(posedge clk);
+      waited++;
+      if (waited > 1000)
+        fatal("req_ready did not rise within 1000 cycles of a reset");
+    end
     if (model.load_armed())
       for (int b = model.load_beat; b < load_beats(model.load_grid); b++)
         fill_queue.push_back(rng.random128());
