@@ -54,6 +54,15 @@ set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max $scan_delay $scan_outputs
 set_output_delay {*}$outside -min 0.0 $scan_outputs
 
+# A tile's scan inputs reach only the scan input of its chains' first
+# flops, which scan_en at 0 deselects, so no functional path ends there.
+# Setup on their paths, from the scan ports and between the tiles of a
+# chain across the block, is timed in shift mode alone; hold stays in
+# both modes.
+if {!$scan_enable} {
+    set_false_path -setup -to [get_pins u_tile_*/scan_in*]
+}
+
 # RESET
 # rst_n is asynchronous to clk and only enters the reset synchronizer, so
 # it gets no port budget. Its path to the first synchronizer flop is

@@ -148,14 +148,17 @@ $blockage setSoft
 # SRAMS
 # All SRAM pins lie on one vertical edge, so every SRAM is R0 (pins west)
 # or MY (pins east), and each pair faces a logic gap between them. From
-# the east edge: three latent buffer pairs under the short columns, backs
-# touching. The weight store pair stands at the west edge, under c0, with
-# the row register between them, and the row trunk runs east from there.
-# Only M6 runs east and west over a weight SRAM, which fills the strip's
-# height: in the middle of the strip it would stand across all the traffic
-# between the west logic and the east columns, more than M6 and the
-# channel above can carry.
+# the east edge: three latent buffer pairs under the short columns, their
+# backs 1.08 um apart, since the SRAMs' supply pins on M4 reach their back
+# edges and would break the M4 spacing rule against each other. The weight
+# store pair stands at the west edge, under c0, with the row register
+# between them, and the row trunk runs east from there. Only M6 runs east
+# and west over a weight SRAM, which fills the strip's height: in the
+# middle of the strip it would stand across all the traffic between the
+# west logic and the east columns, more than M6 and the channel above can
+# carry.
 set gap [round_up [ord::microns_to_dbu 20.0] $site_width]
+set back [round_up [ord::microns_to_dbu 1.08] $site_width]
 set keepout [ord::microns_to_dbu 2.16]
 set latent {}
 set weight {}
@@ -186,7 +189,7 @@ foreach pair $pairs {
     set width [[[$block findInst $west] getMaster] getWidth]
     set x [expr {(($cursor - $width) / $site_width) * $site_width}]
     place_macro -macro_name $west -orientation MY -location [list [ord::dbu_to_microns $x] 0]
-    set cursor $x
+    set cursor [expr {$x - $back}]
     puts "SRAM pair $west (MY) and $east (R0)"
 }
 lassign [lsort -dictionary $weight] west east
