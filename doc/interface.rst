@@ -202,8 +202,10 @@ Results
 
 Every texel request gives exactly one result, and results leave in the
 order of their requests, each with its request's tag. ``res_valid`` stays
-high with the same data until the transfer. A texel issued into an idle
-block returns within 128 cycles when ``res_ready`` is high.
+high with the same data until the transfer. A lone texel issued into an
+idle block returns within 128 cycles when ``res_ready`` is high. Texels
+that arrive together wait for their wave to form and start, so the first
+of a burst of twelve into an idle block takes longer (about 164 cycles).
 
 Ordering rules
 --------------
