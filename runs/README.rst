@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is one run of the flow or the sign-off that decided something.
+Slack is in ps, setup at SS and hold at FF, with 5% OCV and the
+specification's uncertainty. Placement figures use estimated wires and an
+ideal clock; routed figures use extracted parasitics. Area is cell area
+without fill and taps.
+
+==============  =========  ==========  =======  ======  =====  ========  =====  ==========  ===========================
+Run             Commit     Stage       WNS      TNS     Hold   Overflow  DRC    Area um2    Record
+==============  =========  ==========  =======  ======  =====  ========  =====  ==========  ===========================
+tile-synth-1    c60cba2    synthesis   -3       n/a     n/a    n/a       n/a    2,896       ``tile_multiplier.rst``
+tile-place-1    c60cba2    placement   +44.9    0       +14.8  n/a       n/a    3,350       ``tile_multiplier.rst``
+tile-place-2    8f3e82c    placement   +42.8    0       +12.0  n/a       n/a    3,169       ``tile_multiplier.rst``
+tile-route-1    d335a45    route       +23.5    0       +5.5   0         0      3,305       ``ntd_tile_signoff_1.rst``
+tile-signoff-1  ed150ae    sign-off    +29.1    0       +5.1   0         0      3,305       ``ntd_tile_signoff_1.rst``
+top-place-1     88b3950    placement   -57      n/a     n/a    n/a       n/a    n/a         ``top_placement.rst``
+top-place-2     88b3950    placement   +46.1    0       +0.7   n/a       n/a    9,100       ``top_placement.rst``
+top-cts-1       60cbb8c    clock tree  +23.2    0       +4.1   n/a       n/a    9,184       ``top_placement.rst``
+==============  =========  ==========  =======  ======  =====  ========  =====  ==========  ===========================
+
+``signoff.csv`` holds the figures of the last recorded sign-off of each
+level, which sign-off's ``record`` check compares against.
