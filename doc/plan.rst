@@ -274,8 +274,9 @@ Latency budget
 ~~~~~~~~~~~~~~
 
 A lone texel into an idle block, in cycles from the request transfer to
-the result transfer with ``res_ready`` high (est., until the top bench's
-latency run measures it):
+the result transfer with ``res_ready`` high (est.). The top bench's
+latency run measures 120 cycles for slot 0, against 115 planned, because
+the tile returns its result 9 cycles after its last row rather than 7:
 
 =============================================  ======  ==========
 Stage                                          Slot 0  Far tile
@@ -347,7 +348,8 @@ Floorplan
 Sizes
 ~~~~~
 
-All sizes are estimates that the first synthesis of each level replaces.
+The sizes below were planned from estimates. The first synthesis and
+layout replaced them, as the table at the end of this section shows.
 
 * Tile. We assume an average cell of about 0.125 um2 (est., about 15%
   scan flip-flops at 0.36 um2 and logic cells near 0.084 um2). 25,000
@@ -374,6 +376,34 @@ All sizes are estimates that the first synthesis of each level replaces.
   c1 r2 and c1 r3.
 * Block area. 412.8 x 286.4 - 206.4 x 113.2, about 94,900 um2.
 
+The first synthesis of each level gave these counts, and the layout sizes
+follow from them:
+
+=============================  ===============  ===============  =======================
+Figure                         Planned          Measured         Run
+=============================  ===============  ===============  =======================
+Tile cells, synthesized        25,000 (est.)    17,346           tile-signoff-1
+Tile flip-flops                3,700 (est.)     4,327            tile-signoff-1
+Tile logic cells               21,300 (est.)    13,011           tile-signoff-1
+Tile cells, routed             n/a              20,730           tile-signoff-1
+Tile die                       97.2 x 48.6 um   99.36 x 49.68    tile-signoff-1
+Strip cells, synthesized       30,000 (est.)    45,882           top-place-2
+Strip flip-flops               n/a              14,893           top-place-2
+Strip height                   52 um            47.52 um         top-place-2
+Die                            412.8 x 286.4    421.52 x 286.74  top-place-2
+Notch                          206.4 x 113.2    210.76 x 115.56  top-place-2
+=============================  ===============  ===============  =======================
+
+``LANES`` stays at 32, the largest size allowed, which gives the cell
+count nearest the planned 25,000 a tile. The tile came out smaller than
+planned because the multiplier keeps its product in carry-save form and
+the lanes share one recoded input. The strip came out larger, mostly in
+flip-flops: the two texel queues (about 5,000), the result collector, the
+column bases and the biases of both sets. The tile die is the smallest 2:1
+die that holds the netlist at 66%. The strip height is set by the weight
+SRAM (46.8 um plus two rows), which leaves the strip at 58% utilization.
+The channels are 8.016 um across (M5 tracks) and 8.1 um up (row pairs).
+
 Layout
 ~~~~~~
 
@@ -396,10 +426,11 @@ Layout
 * All twelve tiles are placed R0. Tiles in a column share x, so each
   tile-to-tile net crosses its channel as one straight M5 wire with no
   buffer.
-* The weight SRAMs sit at the middle of the strip, facing each other
-  (MY on the west, R0 on the east) with the row register between them.
-  The row trunk runs east and west over the SRAMs (which block M1 to M4)
-  to the column bases.
+* The weight SRAMs sit together with the row register between them. We
+  first placed them at the middle of the strip, where the west SRAM stood
+  across the traffic between the collector and the east half. They now
+  sit at the west end of the strip, and the row trunk runs east to the
+  column bases.
 * The latent SRAMs sit in the east half under the short columns, in pairs
   with their pin edges facing the logic between them. The intake, sampler
   and features sit there too, close to the request and fill wires.
