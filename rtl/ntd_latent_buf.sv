@@ -234,7 +234,7 @@ module ntd_latent_buf #(
     assign coarse_latent = read_data[3'd4 + 3'(stage2_region)];
 
     // Ordering at the intake keeps texel reads off a macro that a load writes.
-    read_write_conflict : assert property (@(posedge clk) disable iff (reset)
+    read_write_conflict : assert property (@(posedge clk) disable iff (reset !== 1'b0)
         !(read_valid && (memory_write[{1'b0, fine_bank}] || memory_write[3'd4 + 3'(coarse_region)])))
         else $error("texel read and fill write on one latent macro");
 

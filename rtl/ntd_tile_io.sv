@@ -147,7 +147,7 @@ module ntd_tile_io (
     end
 
     // The schedule keeps results of one column at least two cycles apart.
-    result_collision : assert property (@(posedge clk) disable iff (reset) !(own_valid && res_in_valid))
+    result_collision : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(own_valid && res_in_valid))
         else $error("tile result and result from the north in one cycle");
 
 endmodule

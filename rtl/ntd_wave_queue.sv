@@ -79,10 +79,10 @@ module ntd_wave_queue #(
         end
     end
 
-    overflow : assert property (@(posedge clk) disable iff (reset) !(push && !pop && count == 4'(DEPTH)))
+    overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && !pop && count == 4'(DEPTH)))
         else $error("push into a full texel queue");
 
-    underflow : assert property (@(posedge clk) disable iff (reset) !(pop && count == 4'd0))
+    underflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pop && count == 4'd0))
         else $error("pop from an empty texel queue");
 
 endmodule

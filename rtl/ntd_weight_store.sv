@@ -268,8 +268,12 @@ module ntd_weight_store #(
 
     always_comb begin
         for (int s = 0; s < 2; s++) begin
-            memory_write_data[s] = read_data[s];
-            memory_write_data[s][64*rmw_quarter +: 64] = rmw_data;
+            case (rmw_quarter)
+                2'd0: memory_write_data[s] = {read_data[s][255:64], rmw_data};
+                2'd1: memory_write_data[s] = {read_data[s][255:128], rmw_data, read_data[s][63:0]};
+                2'd2: memory_write_data[s] = {read_data[s][255:192], rmw_data, read_data[s][127:0]};
+                default: memory_write_data[s] = {rmw_data, read_data[s][191:0]};
+            endcase
         end
     end
 
@@ -429,7 +433,7 @@ module ntd_weight_store #(
         end
     end
 
-    beat_overlap : assert property (@(posedge clk) disable iff (reset) !(preload_active && own_beat_valid_c))
+    beat_overlap : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(preload_active && own_beat_valid_c))
         else $error("bias preload and a wave's own bias beat in one cycle");
 
     // ROW REGISTER
@@ -471,10 +475,10 @@ module ntd_weight_store #(
 
     // The intake issues at most one request every three cycles, which is the
     // length of a read-modify-write.
-    beat_while_busy : assert property (@(posedge clk) disable iff (reset) !(weight_valid && !rmw_take))
+    beat_while_busy : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(weight_valid && !rmw_take))
         else $error("weight beat while the previous one is still being written");
 
-    stream_during_rmw : assert property (@(posedge clk) disable iff (reset)
+    stream_during_rmw : assert property (@(posedge clk) disable iff (reset !== 1'b0)
         !(memory_write[0] && active_a && set_a == 1'b0 && step_a.read) && !(memory_write[1] && active_a && set_a == 1'b1 && step_a.read))
         else $error("weight beat write while its memory streams");
 
