@@ -659,6 +659,34 @@ A surviving mutant is answered with a better test. CI also runs the early
 sign-off checks of each level and the flow at full size through detailed
 routing.
 
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+Both benches pass the mutant bars. These survivors of the last draws are
+open, each with the reason no run catches it yet:
+
+===================================================  ==================================================
+Mutant                                               Why no run catches it
+===================================================  ==================================================
+tile: clock gate test enable stuck at 1              only leaves a gated clock running, which costs power
+tile: bit 23 of a lane's accumulate operand           adds 2^23 at every accumulate, and 24 or 32 of
+inverted                                             them cancel modulo 2^24 under the fixed schedule
+tile: ``row_valid`` not cleared by reset             the strip drives no row while the tile is in reset,
+                                                     so neither bench offers one
+tile: lanes 8 and up not gated in layer 3            power only
+top: a tile's result valid stuck high                the stuck valid merges an idle bus into a column
+                                                     whose tiles above return nothing in that cycle; the
+                                                     top bench needs a case with idle upper tiles
+top: an accumulate clock gate enable stuck at 1      power only
+top: preloaded bias set inverted                     the bench's two sets often hold equal layer-1
+                                                     biases; a run with different biases per set is due
+top: weight memory enable bit under reset            memory enables during reset reach no output
+top: a tile's ``active`` flag set by reset           the flag is cleared by the next wave's first row
+                                                     before any result can leave
+top: preload hint stuck while idle                   the preload then starts a cycle earlier, which no
+                                                     output shows
+===================================================  ==================================================
+
 Sign-off
 ~~~~~~~~
 
