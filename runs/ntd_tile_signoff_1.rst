@@ -2,7 +2,9 @@ Tile sign-off, first pass
 =========================
 
 The whole sign-off of ``ntd_tile`` passed on the routed tile of commit
-ed150ae (RTL of 8bc9dcd), with ``--record`` so that ``runs/signoff.csv``
+ed150ae (RTL of 8bc9dcd), with ``--record``. It passed again with the
+same figures at commit 3b807b7, whose tile RTL changes only an
+assertion's reset guard and gives the same netlist so that ``runs/signoff.csv``
 holds its main figures. The run took about ten minutes at eight cores.
 
 Two earlier whole runs on the same flow failed, and each led to a fix:
