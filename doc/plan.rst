@@ -566,11 +566,13 @@ Load                 Number  Each (mW)    Source
 ===================  ======  ===========  ========================
 ``fakeram_256x64``   6       2.0          listed in the limits
 ``fakeram7_64x256``  2       2.5          listed in the limits
-``ntd_tile``         12      not yet      tile's own sign-off run
+``ntd_tile``         12      14.1         tile-signoff-1
 ===================  ======  ===========  ========================
 
-The tile's figure goes into this table when its first full sign-off run
-gives it.
+The tile's figure is its workload power at TT from its own sign-off run,
+which also read a drop of 0.42% inside the tile. Twelve tiles draw about
+169 mW, ten times the SRAMs' 17 mW, so the top's drop is set by the
+tiles.
 
 Timing budgets
 --------------
