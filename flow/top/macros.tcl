@@ -124,11 +124,14 @@ foreach mterm [$tile getMTerms] {
     set span_right [expr {max($span_right, [$box xMax])}]
 }
 set margin [ord::microns_to_dbu 1.0]
+set hop_channels {}
 foreach column $columns {
     foreach inst [lrange $column 0 end-1] {
         set box [$inst getBBox]
-        clear_box [expr {[$box xMin] + $span_left - $margin}] [$box yMax] \
-            [expr {[$box xMin] + $span_right + $margin}] [expr {[$box yMax] + $channel_y}]
+        set hop_channel [list [expr {[$box xMin] + $span_left - $margin}] [$box yMax] \
+            [expr {[$box xMin] + $span_right + $margin}] [expr {[$box yMax] + $channel_y}]]
+        clear_box {*}$hop_channel
+        lappend hop_channels $hop_channel
     }
 }
 

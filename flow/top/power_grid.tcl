@@ -39,3 +39,36 @@ define_pdn_grid -name memories -macro -cells {fakeram_256x64 fakeram7_64x256} \
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
+
+# HOP CHANNELS
+# The tile hops cross the channels between the tiles of a column on M5 at
+# the tiles' pin x, where the grid's M5 straps would short them. No cell
+# stands in those channels, so the M5 straps there go, with their vias.
+set removed 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                set via [$sbox getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getBlockVia]
+                }
+                set on_m5 [expr {"M5" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]}]
+            } else {
+                set on_m5 [expr {[[$sbox getTechLayer] getName] eq "M5"}]
+            }
+            if {!$on_m5} {
+                continue
+            }
+            foreach hop_channel $hop_channels {
+                lassign $hop_channel x1 y1 x2 y2
+                if {[$sbox xMin] >= $x1 && [$sbox xMax] <= $x2 && [$sbox yMin] >= $y1 && [$sbox yMax] <= $y2} {
+                    odb::dbSBox_destroy $sbox
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+}
+puts "grid shapes on M5 taken out of the hop channels: $removed"
