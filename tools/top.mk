@@ -4,6 +4,8 @@ TOP_LOGS = $(TOP_DIR)/logs
 TOP_STAMPS = $(TOP_DIR)/stamps
 TOP_REPORTS = $(TOP_DIR)/reports
 TOP_TILE_VIEWS ?= build/ntd_tile/abstract
+TOP_TILE_GDS ?= build/ntd_tile/6_final.gds
+TOP_ABSTRACT = $(TOP_DIR)/abstract
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 
 TOP_RTL ?= $(wildcard rtl/*.sv)
@@ -28,12 +30,19 @@ define top_run
 	@$(1) > $(TOP_LOGS)/$(2).log 2>&1 || (tail -30 $(TOP_LOGS)/$(2).log; exit 1)
 endef
 
-.PHONY: top_synth top_floorplan top_place FORCE
+.PHONY: top_synth top_floorplan top_place top_cts top_route top_final top_abstract FORCE
 FORCE:
 
 top_synth: $(TOP_DIR)/1_synth.v
 top_floorplan: $(TOP_DIR)/2_floorplan.odb
 top_place: $(TOP_DIR)/3_place.odb $(TOP_DIR)/top_place.png
+top_cts: $(TOP_DIR)/4_cts.odb
+top_route: $(TOP_DIR)/5_route.odb
+top_final: $(TOP_DIR)/6_final.gds $(TOP_DIR)/top_route.png
+top_abstract: $(TOP_ABSTRACT)/ntd_top.lef \
+              $(TOP_ABSTRACT)/ntd_top_ss.lib \
+              $(TOP_ABSTRACT)/ntd_top_ff.lib \
+              $(TOP_ABSTRACT)/ntd_top_tt.lib
 
 # SYNTHESIS
 # A stamp is rewritten only when the content of its inputs changes, so a
@@ -67,3 +76,58 @@ $(TOP_DIR)/3_place.odb: $(TOP_STAMPS)/place
 
 $(TOP_DIR)/top_place.png: $(TOP_DIR)/3_place.odb flow/top/picture.tcl
 	$(call top_run,LAYOUT_DEF=$(TOP_DIR)/3_place.def LAYOUT_IMAGE=$@ $(TOP_PICTURE) flow/top/picture.tcl,3_picture)
+
+# CLOCK TREE
+$(TOP_STAMPS)/cts: $(TOP_DIR)/3_place.odb FORCE
+	@scripts/content_stamp $@ $< $(TOP_SDC) $(TOP_SETTINGS) flow/top/cts.tcl \
+	    $(TOP_TILE_VIEWS)/ntd_tile_ss.lib $(TOP_TILE_VIEWS)/ntd_tile_ff.lib
+
+$(TOP_DIR)/4_cts.odb: $(TOP_STAMPS)/cts
+	$(call top_run,$(TOP_PNR) flow/top/cts.tcl,4_cts)
+	@cat $(TOP_REPORTS)/4_cts_summary.txt
+
+# ROUTING
+$(TOP_STAMPS)/route: $(TOP_DIR)/4_cts.odb FORCE
+	@scripts/content_stamp $@ $< $(TOP_SDC) $(TOP_SETTINGS) flow/top/route.tcl
+
+$(TOP_DIR)/5_route.odb: $(TOP_STAMPS)/route
+	$(call top_run,$(TOP_PNR) flow/top/route.tcl,5_route)
+	@cat $(TOP_REPORTS)/5_route_summary.txt
+
+# FINAL
+# The final database is timed in each mode, one session a mode. The GDS
+# takes the routed tile's layout.
+$(TOP_STAMPS)/final: $(TOP_DIR)/5_route.odb FORCE
+	@scripts/content_stamp $@ $< $(TOP_SDC) $(TOP_SETTINGS) flow/top/final.tcl flow/top/final_timing.tcl
+
+$(TOP_DIR)/6_final.odb: $(TOP_STAMPS)/final
+	$(call top_run,$(TOP_PNR) flow/top/final.tcl,6_final)
+	$(call top_run,MODE=func $(TOP_PNR) flow/top/final_timing.tcl,6_final_func)
+	$(call top_run,MODE=shift $(TOP_PNR) flow/top/final_timing.tcl,6_final_shift)
+	@cat $(TOP_REPORTS)/6_final_func_summary.txt
+	@grep -E '^(setup|hold)_(wns|tns)' $(TOP_REPORTS)/6_final_shift_summary.txt | sed 's/^/shift_/'
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb flow/top/stream.py $(TOP_TILE_GDS)
+	$(call top_run,$(TOP_ENV) TILE_GDS=$(TOP_TILE_GDS) klayout -zz -r flow/top/stream.py,6_stream)
+
+$(TOP_DIR)/top_route.png: $(TOP_DIR)/6_final.odb flow/top/picture_route.tcl
+	$(call top_run,LAYOUT_DEF=$(TOP_DIR)/6_final.def LAYOUT_IMAGE=$@ $(TOP_PICTURE) flow/top/picture_route.tcl,6_picture)
+
+# ABSTRACT
+# The timing views are written one corner a session, from constraints
+# without drivers and derates: a driver would count into every arc, and the
+# chip derates the views itself.
+$(TOP_STAMPS)/abstract: $(TOP_DIR)/6_final.odb FORCE
+	@scripts/content_stamp $@ $< $(TOP_SDC) $(TOP_SETTINGS) \
+	    flow/top/abstract_lef.tcl flow/top/abstract_timing.tcl
+
+$(TOP_ABSTRACT)/sdc/ntd_top_func.sdc: $(TOP_STAMPS)/abstract
+	@mkdir -p $(@D)
+	sed -e '/^set_driving_cell/d' -e '/^set_timing_derate/d' constraints/ntd_top.sdc > $(@D)/ntd_top.sdc
+	cp constraints/ntd_top_func.sdc $@
+
+$(TOP_ABSTRACT)/ntd_top.lef: $(TOP_STAMPS)/abstract
+	$(call top_run,$(TOP_PNR) flow/top/abstract_lef.tcl,7_abstract_lef)
+
+$(TOP_ABSTRACT)/ntd_top_%.lib: $(TOP_ABSTRACT)/sdc/ntd_top_func.sdc
+	$(call top_run,CORNER=$* $(TOP_PNR) flow/top/abstract_timing.tcl,7_abstract_$*)
