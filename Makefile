@@ -36,10 +36,10 @@ mutants:
 
 # FLOW
 # The tile goes to GDS first, since the top is placed against its routed
-# abstract. The top stops at placement until its routing stages exist.
+# abstract.
 place: tile_place top_place
 
-flow: tile_final tile_abstract top_place
+flow: tile_final tile_abstract top_final top_abstract
 
 early: tile_place top_place
 	signoff run signoff/ntd_tile.toml --early $(BUILD)/ntd_tile/3_place.def --out $(BUILD)/signoff/ntd_tile.early
