@@ -5,8 +5,8 @@ Before design work began, the plan was reviewed by engineers who had no
 part in it and who had only the requirements and the plan. They worked
 concrete cases through it and reported only faults they could show. Rows
 R1 to R9 come from that review, and rows S1 to S3 from a second review of
-the revised plan. Each fix below is now part of the plan or the interface
-specification.
+the revised plan. Row F1 is a change that the top's routing forced later.
+Each fix below is now part of the plan or the interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +122,7 @@ specification.
      - No change to the design. Sign-off counts each hardened block
        instance at the power of its own sign-off run by default, so the
        tiles' currents are applied at their supply pins. The plan records
-       the tile's power once that run gives it.
+       the tile's power (14.1 mW from its sign-off run).
      - Top IR-drop check in the full sign-off run (not yet run)
    * - S2
      - A synchronizer with an asynchronous clear lets reset assertion reach
@@ -143,6 +143,18 @@ specification.
      - The intake holds any latent load until the previous load's last
        latent is written.
      - Top bench, latents run (a second load sent right after the first)
+   * - F1
+     - Layout change after the review: with the weight SRAM pair at the
+       middle of the strip, the west SRAM filled the strip's height and
+       stood across every east-west wire, so global routing kept 10,300
+       gcell edges over capacity.
+     - High
+     - The pair moved to the west end of the strip with the row register
+       between them, and the row trunk runs east to the column bases
+       (about 330 um to the c3 base, one cycle, met at SS). The plan's
+       floorplan section says so. This change has not had a review of its
+       own.
+     - Top route run (no overflow, setup met), and the floorplan check
 
 Checked and sound
 -----------------
