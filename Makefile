@@ -67,6 +67,13 @@ floorplan-check-negative: tile_place
 		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 		$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
+# WHOLE SIGN-OFF
+# One level at a time, the tile first, since the top's levels check reads
+# the tile's run.
+signoff: flow
+	signoff run signoff/ntd_tile.toml -j 8 --out $(BUILD)/signoff/ntd_tile
+	signoff run signoff/ntd_top.toml -j 4 --out $(BUILD)/signoff/ntd_top
+
 # LANDING CHECKS
 CI_CHECKS := lock bench mutants flow early floorplan-check floorplan-check-negative \
 	gate gate_negative equivalence tile_equivalence_negative

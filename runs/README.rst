@@ -18,6 +18,7 @@ tile-signoff-1  ed150ae    sign-off    +29.1    0       +5.1   0         0      
 top-place-1     88b3950    placement   -57      n/a     n/a    n/a       n/a    n/a         ``top_placement.rst``
 top-place-2     88b3950    placement   +46.1    0       +0.7   n/a       n/a    9,100       ``top_placement.rst``
 top-cts-1       60cbb8c    clock tree  +23.2    0       +4.1   n/a       n/a    9,184       ``top_placement.rst``
+top-route-1     c4dacdd    route       +9.6     0       +4.2   0         1      10,610      ``top_route.rst``
 ==============  =========  ==========  =======  ======  =====  ========  =====  ==========  ===========================
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each
