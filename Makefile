@@ -11,7 +11,7 @@ include tools/top.mk
 include tools/gate.mk
 include tools/eqcheck.mk
 
-.PHONY: help ci lock bench mutants flow place early signoff floorplan-check floorplan-check-negative equivalence signoff handoff clean FORCE
+.PHONY: help ci lock bench mutants flow place early floorplan-check floorplan-check-negative equivalence signoff handoff clean FORCE
 
 help:
 	@echo "make ci               the checks of every landing (the test command)"
