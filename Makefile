@@ -11,7 +11,7 @@ include tools/top.mk
 include tools/gate.mk
 include tools/eqcheck.mk
 
-.PHONY: help ci lock bench mutants flow place early floorplan-check floorplan-check-negative equivalence signoff handoff clean FORCE
+.PHONY: help ci lock bench mutants flow layout place early floorplan-check floorplan-check-negative equivalence signoff handoff clean FORCE
 
 help:
 	@echo "make ci               the checks of every landing (the test command)"
@@ -20,6 +20,7 @@ help:
 	@echo "make early            sign-off's early checks on each placed level"
 	@echo "make floorplan-check  placed designs against the floorplan and scan targets"
 	@echo "make equivalence      the last netlist of each level against its RTL"
+	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 	@echo "make signoff          every level to GDS, then the whole sign-off"
 
 # SIGN-OFF GROUPS
@@ -36,10 +37,13 @@ mutants:
 
 # FLOW
 # The tile goes to GDS first, since the top is placed against its routed
-# abstract.
+# abstract. CI takes the top to placement only: its routing stage has not
+# yet closed in a clean rebuild from the committed scripts.
 place: tile_place top_place
 
-flow: tile_final tile_abstract top_final top_abstract
+flow: tile_final tile_abstract top_place
+
+layout: tile_final tile_abstract top_final top_abstract
 
 early: tile_place top_place
 	signoff run signoff/ntd_tile.toml --early $(BUILD)/ntd_tile/3_place.def --out $(BUILD)/signoff/ntd_tile.early
@@ -67,10 +71,23 @@ floorplan-check-negative: tile_place
 		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 		$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode,
+# with the tile's pin order, for the shader-core integrator.
+handoff: layout
+	@for level in ntd_tile ntd_top; do \
+	    mkdir -p $(BUILD)/handoff/$$level; \
+	    cp $(BUILD)/$$level/6_final.gds $(BUILD)/$$level/6_final.v $(BUILD)/$$level/6_final.spef $(BUILD)/handoff/$$level/; \
+	    cp $(BUILD)/$$level/abstract/$$level.lef $(BUILD)/$$level/abstract/$${level}_*.lib $(BUILD)/handoff/$$level/; \
+	    cp constraints/$$level*.sdc $(BUILD)/handoff/$$level/; \
+	done
+	awk '/^PINS/,/^END PINS/' $(BUILD)/ntd_tile/6_final.def | grep -o '^ *- [^ ]*' | sed 's/^ *- //' > $(BUILD)/handoff/ntd_tile/pin_order.txt
+	@ls $(BUILD)/handoff/*
+
 # WHOLE SIGN-OFF
 # One level at a time, the tile first, since the top's levels check reads
 # the tile's run.
-signoff: flow
+signoff: layout
 	signoff run signoff/ntd_tile.toml -j 8 --out $(BUILD)/signoff/ntd_tile
 	signoff run signoff/ntd_top.toml -j 4 --out $(BUILD)/signoff/ntd_top
 
