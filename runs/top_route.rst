@@ -33,5 +33,8 @@ leaves one marker, a VSS M2 rail end against the notch's obstruction at
 slack,electrical,clocks``, which passed. The layout was built from the RTL
 before the weight beat merge was rewritten (3b807b7), from snapshots of
 the tile views, and with the second detailed route run by hand; a clean
-rebuild from the committed flow runs in CI. Not run: the top's whole
+rebuild from the committed flow, run after the RTL change, ended detailed
+routing with 498 violations after five rounds and 173 shorts that stop
+extraction (RCX-0577), so CI now stops the top at placement until the
+route closes on its own. Not run: the top's whole
 sign-off and flat timing across both levels.

@@ -13,9 +13,11 @@ and closed for hold at FF.
 ![Routed top level: twelve tiles in four columns, the notch to the northeast, SRAMs in the south strip](doc/images/ntd_top_route.png)
 
 **Status: not signed off.** The tile passes the whole sign-off (`SIGNOFF
-PASS`). The top is routed to GDS at full size, but its whole sign-off has
-not been run; only its bench, coverage, mutant, early and timing checks
-have. Flat timing across both levels and the project's own scan, clock
+PASS`). The top was routed to GDS at full size once, with its second
+detailed route run by hand; a clean rebuild of its routing stage does not
+yet close, so `make ci` takes the top to placement and `make layout` stops
+at the top's route. The top's whole sign-off has not been run; only its
+bench, coverage, mutant, early and timing checks have. Flat timing across both levels and the project's own scan, clock
 and four-state checks are not written yet. Open items stand in
 `signoff/pending`.
 
@@ -47,7 +49,9 @@ The flow, the benches and the checks run from `make`:
 |---|---|
 | `make ci` | every landing check; the test command that CI runs |
 | `make bench` | both testbenches under the sign-off bench check |
-| `make flow` | both levels from RTL to GDS and their abstracts |
+| `make flow` | the tile from RTL to GDS and its abstract, then the top to placement |
+| `make layout` | both levels to GDS and their abstracts (the top's route does not yet close) |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels |
 | `make early` | sign-off's early checks on each placed level |
 | `make floorplan-check` | the placed levels against the floorplan and scan targets |
 | `make gate` | the placed-design gate: constraints, placement, supplies, slack |
