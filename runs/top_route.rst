@@ -35,6 +35,6 @@ before the weight beat merge was rewritten (3b807b7), from snapshots of
 the tile views, and with the second detailed route run by hand; a clean
 rebuild from the committed flow, run after the RTL change, ended detailed
 routing with 498 violations after five rounds and 173 shorts that stop
-extraction (RCX-0577), so CI now stops the top at placement until the
+extraction, so CI now stops the top at placement until the
 route closes on its own. Not run: the top's whole
 sign-off and flat timing across both levels.
