@@ -96,7 +96,7 @@ if {$setup_slack < -14.0 || $hold_slack < -5.0} {
 
 # DETAILED ROUTE
 # A route that ends with violations left is taken up once more from its
-# own wires, which the router offers for that : the last short
+# own wires, as the router suggests when it stops early: the last short
 # in the crowded band over the latent SRAMs went in the second call.
 set route_options {-bottom_routing_layer M1 -top_routing_layer M7 -droute_end_iter 64}
 detailed_route -output_drc $reports/5_route_drc.rpt {*}$route_options
