@@ -1,5 +1,4 @@
 import os
-import sys
 
 import klayout.db as db
 
@@ -37,7 +36,7 @@ stream.create_cell(top).copy_tree(layout.cell(top))
 empty = [cell.name for cell in stream.each_cell() if cell.is_empty()]
 orphans = [cell.name for cell in stream.each_cell() if cell.name != top and cell.parent_cells() == 0]
 if empty or orphans:
-    sys.exit(f"stream: cells without layout {empty}, cells outside the tile {orphans}")
+    raise RuntimeError(f"stream: cells without layout {empty}, cells outside the tile {orphans}")
 
 # Without time stamps the same layout always streams to the same file.
 save = db.SaveLayoutOptions()
