@@ -18,7 +18,7 @@ TOP_FLOORPLAN_SCRIPTS = flow/top/floorplan.tcl flow/top/macros.tcl flow/top/taps
 # Every tool runs on 4 threads; the synthesis script sets its own count.
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_REPORTS) \
 	TILE_ABSTRACT_DIR=$(TOP_TILE_VIEWS) TILE_LIB=$(TOP_TILE_VIEWS)/ntd_tile_ss.lib \
-	TILE_LEF=$(TOP_TILE_VIEWS)/ntd_tile.lef
+	TILE_LEF=$(TOP_TILE_VIEWS)/ntd_tile.lef TOOL_SETTINGS=tools/top_settings.tcl
 TOP_SYNTH = $(TOP_ENV) gatesyn tools/synth_top.tcl $(TOP_DIR)
 TOP_PNR = $(TOP_ENV) laypnr -threads 4 -exit
 TOP_PICTURE = $(TOP_ENV) QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_init -exit
@@ -67,7 +67,7 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 
 # PLACEMENT
 $(TOP_STAMPS)/place: $(TOP_DIR)/2_floorplan.odb FORCE
-	@scripts/content_stamp $@ $< $(TOP_SDC) $(TOP_SETTINGS) flow/top/place.tcl flow/top/scan_stitch.tcl \
+	@scripts/content_stamp $@ $< $(TOP_SDC) $(TOP_SETTINGS) flow/top/place.tcl flow/top/scan_stitch.tcl tools/top_settings.tcl \
 	    $(TOP_TILE_VIEWS)/ntd_tile_ss.lib $(TOP_TILE_VIEWS)/ntd_tile_ff.lib
 
 $(TOP_DIR)/3_place.odb: $(TOP_STAMPS)/place
