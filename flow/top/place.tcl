@@ -4,6 +4,10 @@ set corners {ss ff}
 source [file join [file dirname [info script]] libraries.tcl]
 read_sdc constraints/ntd_top_func.sdc
 source $platform/setRC.tcl
+# Settings of the router's own, kept in the database for later stages.
+if {[info exists ::env(TOOL_SETTINGS)]} {
+    source $::env(TOOL_SETTINGS)
+}
 set block [ord::get_db_block]
 
 # TILE HOPS

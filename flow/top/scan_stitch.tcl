@@ -22,29 +22,37 @@ set flops [lsort -integer -index 1 $flops]
 set flops [lsort -integer -index 0 $flops]
 
 # Follows a net forward through buffers and inverters to the port that it
-# reaches, if any.
+# reaches, if any. Timing-driven placement may have split such a net into
+# several branches, so every branch is followed.
 proc port_of {net} {
-    while 1 {
-        set bterms [$net getBTerms]
-        if {[llength $bterms]} {
-            return [lindex $bterms 0]
-        }
-        set next ""
-        foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+    set front [list $net]
+    set seen {}
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            if {[dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            set bterms [$net getBTerms]
+            if {[llength $bterms]} {
+                return [lindex $bterms 0]
+            }
+            foreach iterm [$net getITerms] {
+                set master [[$iterm getInst] getMaster]
+                if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB|CKINV|CKBUF)} [$master getName]]} {
+                    continue
+                }
                 foreach output [[$iterm getInst] getITerms] {
-                    if {[$output isOutputSignal]} {
-                        set next [$output getNet]
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
                     }
                 }
             }
         }
-        if {$next eq "" || $next eq "NULL"} {
-            return ""
-        }
-        set net $next
+        set front $next
     }
+    return ""
 }
 
 # The last tile of each chain: its scan_out pins reach a port, not another
@@ -67,10 +75,14 @@ set tails [lsort -integer -index 0 $tails]
 
 set count [llength $flops]
 set index 0
+set listing [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $listing [format "%-14s %-14s %-14s %s" port last_tile tile_pin strip_flops]
 foreach tail $tails {
     set tile_pin [lindex $tail 1]
     set first [expr {$index * $count / 16}]
     set last [expr {($index + 1) * $count / 16 - 1}]
+    puts $listing [format "%-14s %-14s %-14s %d" [[port_of [$tile_pin getNet]] getName] \
+        [[$tile_pin getInst] getName] [[$tile_pin getMTerm] getName] [expr {$last - $first + 1}]]
     set to_port [$tile_pin getNet]
     $tile_pin disconnect
     set from [odb::dbNet_create $block "scan_tile_out_$index"]
@@ -99,6 +111,8 @@ foreach tail $tails {
     odb::dbNet_destroy $to_port
     incr index
 }
+
+close $listing
 
 # The tie that held the scan inputs has nothing left to drive.
 odb::dbInst_destroy [$block findInst scan_tie]
