@@ -1,0 +1,251 @@
+set platform $::env(PLATFORM_DIR)
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+set started [clock seconds]
+
+# CELLS AND MACROS
+# One corner a session, since with several loaded the clock latencies mix.
+# The SRAMs have only a typical view, which is read at every corner.
+set process [string toupper $corner]
+set nldm $platform/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+    read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    read_liberty $nldm/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty $nldm/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty $nldm/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty $nldm/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+}
+read_liberty $nldm/fakeram_256x64.lib
+read_liberty $nldm/fakeram7_64x256.lib
+
+# NETLISTS
+# The tile's module is read first, so the top's twelve instances link to
+# its gates rather than to a timing view.
+set tile_module ntd_tile
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design ntd_top
+set tiles [get_cells -filter "ref_name == $tile_module" *]
+
+# CELLS WITHOUT A VIEW
+# Fill and tap cells have no Liberty view and no pins. A cell with pins
+# and no view would leave its paths untimed.
+set kinds {}
+foreach cell [get_cells -hierarchical *] {
+    dict incr kinds [get_property $cell ref_name]
+}
+set unlinked_cells 0
+dict for {kind count} $kinds {
+    if {$kind eq $tile_module || [llength [get_lib_cells -quiet */$kind]]} {
+        continue
+    }
+    set cells [get_cells -hierarchical -filter "ref_name == $kind" *]
+    if {[llength [get_pins -quiet -of_objects $cells]]} {
+        incr unlinked_cells $count
+    }
+}
+
+# PARASITICS
+# Each tile copy takes the tile's SPEF under its own instance path.
+proc read_parasitics {tiles} {
+    tee -variable log [list read_spef $::env(TOP_SPEF)]
+    foreach tile $tiles {
+        tee -variable tile_log [list read_spef -path [get_full_name $tile] $::env(TILE_SPEF)]
+        append log $tile_log
+    }
+    return [regexp -all -line {^\[(WARNING|ERROR)} $log]
+}
+read_parasitics $tiles
+
+# CONSTRAINTS
+# The port budgets count from the mean clock arrival at the registers,
+# which needs the parasitics and a built tree. A load set by the
+# constraints is timed wrongly until the parasitics are read again.
+set ::clock_tree_built 1
+read_sdc constraints/ntd_top_$mode.sdc
+set_propagated_clock [all_clocks]
+set spef_messages [read_parasitics $tiles]
+
+# The functional mode drops setup into the tiles' scan inputs with -to on
+# the tile pins, which are module pins here and end no path. The same
+# exception is given through them, since past them lies only the scan
+# input of each chain's first flop.
+if {!$::scan_enable} {
+    set_false_path -setup -through [get_pins -of_objects $tiles -filter "name =~ scan_in*"]
+}
+
+# ANNOTATION
+# A driver without parasitics counts only if its net has a load: the full
+# adders' unused carry outputs drive no net.
+tee -quiet -variable annotation_log {report_parasitic_annotation -report_unannotated}
+set file [open $reports/annotation.txt w]
+puts -nonewline $file $annotation_log
+close $file
+set unannotated none
+set partial none
+regexp {Found (\d+) unannotated drivers} $annotation_log -> unannotated
+regexp {Found (\d+) partially unannotated drivers} $annotation_log -> partial
+set unannotated_with_loads 0
+foreach line [split $annotation_log \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        continue
+    }
+    set loads [expr {[llength [get_pins -of_objects $net]] - 1}]
+    incr loads [llength [get_ports -quiet -of_objects $net]]
+    if {$loads > 0} {
+        incr unannotated_with_loads
+    }
+}
+
+# TILE BOUNDARY
+# A hop net joins exactly two tile pins in one column, one tile directly
+# above the other. Every other signal pin of a tile that meets the strip
+# or a port is on a strip path. The top row's northbound outputs are open.
+set hop_pins {}
+set strip_pins {}
+set open_tile_pins 0
+set hop_nets {}
+set other_tile_nets {}
+foreach tile $tiles {
+    foreach pin [get_pins -of_objects $tile] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [get_property $pin name] eq "clk"} {
+            continue
+        }
+        set places {}
+        set strip [llength [get_ports -quiet -of_objects $net]]
+        foreach net_pin [get_pins -of_objects $net] {
+            if {[regexp {^u_tile_(c\d+)_r(\d+)/} [get_full_name $net_pin] -> column row]} {
+                lappend places $column $row
+            } else {
+                incr strip
+            }
+        }
+        lassign $places lower_column lower_row upper_column upper_row
+        if {$strip} {
+            lappend strip_pins $pin
+        } elseif {[llength $places] == 2} {
+            incr open_tile_pins
+        } elseif {[llength $places] == 4 && $lower_column eq $upper_column && abs($lower_row - $upper_row) == 1} {
+            lappend hop_pins $pin
+            dict set hop_nets [get_full_name $net] 1
+        } else {
+            dict set other_tile_nets [get_full_name $net] 1
+        }
+    }
+}
+
+# PATH GROUPS
+# Worst slack and total negative slack over the worst path to each
+# endpoint of the selections, each a list of path options.
+proc path_figures {delay selections} {
+    set worst none
+    set total 0.0
+    set count 0
+    foreach selection $selections {
+        set ends [find_timing_paths -path_delay $delay {*}$selection \
+            -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e30]
+        foreach end $ends {
+            set slack [get_property $end slack]
+            if {$worst eq "none" || $slack < $worst} {
+                set worst $slack
+            }
+            if {$slack < 0} {
+                set total [expr {$total + $slack}]
+            }
+        }
+        incr count [llength $ends]
+    }
+    return [list $worst $total $count]
+}
+
+set figures {}
+dict set figures setup_wns_ps [worst_slack -max]
+dict set figures setup_tns_ps [total_negative_slack -max]
+dict set figures hold_wns_ps [worst_slack -min]
+dict set figures hold_tns_ps [total_negative_slack -min]
+
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set groups [list hop [list [list -through $hop_pins]] \
+                 strip [list [list -through $strip_pins]] \
+                 port [list [list -from $inputs] [list -to $outputs]]]
+foreach {check delay} {setup max hold min} {
+    foreach {group selections} $groups {
+        lassign [path_figures $delay $selections] worst total count
+        dict set figures ${group}_${check}_wns_ps $worst
+        dict set figures ${group}_${check}_tns_ps $total
+        dict set figures ${group}_${check}_endpoints $count
+    }
+}
+
+# WORST PATHS
+set paths $reports/paths.txt
+set file [open $paths w]
+close $file
+foreach {check delay} {setup max hold min} {
+    foreach {group selection} [list all {} hop [list -through $hop_pins] strip [list -through $strip_pins] \
+                                   input [list -from $inputs] output [list -to $outputs]] {
+        set file [open $paths a]
+        puts $file "\n==== $check, $group\n"
+        close $file
+        report_checks -path_delay $delay {*}$selection -group_path_count 3 \
+            -format full_clock_expanded -fields {slew cap fanout} -digits 2 >> $paths
+    }
+}
+
+# CLOCK ARRIVALS
+# The rising-edge arrival at every register clock pin, flops of both
+# levels and SRAMs, late and early, and at each tile clock pin.
+set registers [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins]
+set file [open $reports/clock_arrivals.txt w]
+foreach tile $tiles {
+    set pin [get_pins -of_objects $tile -filter "name == clk"]
+    puts $file "tile_clock [get_full_name $pin] $tile_module [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
+}
+foreach pin $registers {
+    set kind [get_property [get_cells -of_objects $pin] ref_name]
+    puts $file "register [get_full_name $pin] $kind [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
+}
+close $file
+dict set figures registers [llength $registers]
+dict set figures registers_any_edge [llength [all_registers -edge_triggered -clock_pins]]
+
+# Skew between registers that share a path, as the timer defines it: late
+# launch against early capture, with the common path's pessimism removed
+# and clock gates taken as registers.
+report_clock_skew -setup -digits 2 > $reports/clock_skew.txt
+report_clock_skew -hold -digits 2 >> $reports/clock_skew.txt
+
+# SUMMARY
+# Written last, so a session that stops leaves none.
+set file [open $reports/summary.txt.part w]
+puts $file "mode $mode"
+puts $file "corner $corner"
+puts $file "tile_copies [llength $tiles]"
+puts $file "unlinked_cells $unlinked_cells"
+puts $file "spef_messages $spef_messages"
+puts $file "unannotated_drivers $unannotated"
+puts $file "unannotated_drivers_with_loads $unannotated_with_loads"
+puts $file "partially_annotated_drivers $partial"
+puts $file "hop_nets [dict size $hop_nets]"
+puts $file "other_tile_nets [dict size $other_tile_nets]"
+puts $file "strip_tile_pins [llength $strip_pins]"
+puts $file "open_tile_pins $open_tile_pins"
+dict for {name value} $figures {
+    if {![string is integer -strict $value] && [string is double -strict $value]} {
+        set value [format %.2f $value]
+    }
+    puts $file "$name $value"
+}
+puts $file "session_seconds [expr {[clock seconds] - $started}]"
+close $file
+file rename -force $reports/summary.txt.part $reports/summary.txt
