@@ -39,7 +39,8 @@
       "+test=shifts",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=reset"
+      "+test=reset",
+      "+test=reset_rows"
     ]
   },
   "spec": "doc/interface.rst",

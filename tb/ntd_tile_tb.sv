@@ -335,6 +335,7 @@ module ntd_tile_tb;
     bit           wave_extra_beats [WAVES];
     int           wave_skip_percent [WAVES];
     int waves;
+    int waves_dropped;  // planned waves whose first row falls in a reset
     int north_planned;
     int traffic_open;   // first cycle after the opening reset
 
@@ -358,6 +359,7 @@ module ntd_tile_tb;
       end
       plan_length = 0;
       waves = 0;
+      waves_dropped = 0;
       north_planned = 0;
     endfunction
 
@@ -572,6 +574,7 @@ module ntd_tile_tb;
     logic [191:0] pending_data;
 
     bit           model_active;
+    bit           model_orphan;   // rows since a reset, before the next wave
     int           model_first;
     bit           model_vector;
     logic [5:0]   model_slot;
@@ -724,6 +727,7 @@ module ntd_tile_tb;
           if (model_active)
             bench_fault("a wave starts before the last one ended");
           model_active = 1'b1;
+          model_orphan = 1'b0;
           model_first = cycle;
           offset = 0;
           model_vector = pending_valid;
@@ -736,9 +740,10 @@ module ntd_tile_tb;
             for (int i = 0; i < 32; i++)
               model_rows[l][i] = 'x;
         end
-        if (!model_active)
-          bench_fault("row outside a wave");
-        else begin
+        if (!model_active) begin
+          if (!model_orphan)
+            bench_fault("row outside a wave");
+        end else begin
           expect_schedule(offset, row_in);
           layer = int'(row_in.layer);
           if (layer >= 1 && layer <= 3) begin
@@ -788,6 +793,7 @@ module ntd_tile_tb;
     // one that samples it low. The model drops its state at that edge.
     function void apply_reset();
       model_active = 1'b0;
+      model_orphan = 1'b1;
       pending_valid = 1'b0;
       for (int j = 0; j < 32; j++)
         bias_known[j] = 1'b0;
@@ -802,8 +808,8 @@ module ntd_tile_tb;
         fail($sformatf("no result for wave %0d by the end of the run", expect_wave[expect_head]));
         expect_head++;
       end
-      if (waves_seen != waves)
-        bench_fault($sformatf("%0d waves planned, %0d seen", waves, waves_seen));
+      if (waves_seen != waves - waves_dropped)
+        bench_fault($sformatf("%0d waves planned, %0d dropped by reset, %0d seen", waves, waves_dropped, waves_seen));
       if (north_seen != north_planned)
         fail($sformatf("%0d north results sent, %0d passed to res_out", north_planned, north_seen));
       $display("run %s: %0d cycles, %0d waves, %0d results, %0d north results passed",
@@ -874,6 +880,7 @@ module ntd_tile_tb;
       waves_seen = 0;
       reset_seen = 1'b0;
       model_active = 1'b0;
+      model_orphan = 1'b0;
       pending_valid = 1'b0;
       previous_reset_n = 1'b0;
       earlier_reset_n = 1'b0;
@@ -1157,6 +1164,38 @@ module ntd_tile_tb;
       close_run(20, 20);
     endfunction
 
+    // The rows of a wave go on through each reset and after it, so the tile
+    // sees rows in the release cycle and rows of a wave whose vector it has
+    // dropped. None of them may give a result. The third reset ends so that
+    // the next wave's first row comes in the release cycle, and that whole
+    // wave must pass without a result.
+    function void plan_reset_rows();
+      int w;
+      int start;
+      int release_cycle;
+      int cut [3] = '{12, 70, 92};
+      open_run(1'b0);
+      w = add_wave(20, random_network(128, 2048, 8, 10), 1'b1, EARLY);
+      for (int k = 0; k < 3; k++) begin
+        start = wave_start[w] + SCHEDULE;
+        w = add_wave(start, random_network(128, 2048, 8, 10), 1'b1, SCATTERED);
+        put_reset(start + cut[k], 4);
+        release_cycle = start + cut[k] + 4;
+
+        if (k == 2) begin
+          w = add_wave(start + SCHEDULE, random_network(128, 2048, 8, 10), 1'b0, EARLY);
+          waves_dropped++;
+        end
+        w = add_wave(wave_start[w] + SCHEDULE, random_network(128, 2048, 8, 10), 1'b1, k == 1 ? LATE : SCATTERED);
+        wave_open[w] = wave_start[w] - 24;
+        if (release_cycle + 1 > wave_open[w])
+          wave_open[w] = release_cycle + 1;
+      end
+      w = add_wave(wave_start[w] + SCHEDULE, random_network(128, 2048, 8, 10), 1'b1, SCATTERED);
+      plan_waves();
+      close_run(20, 20);
+    endfunction
+
     function void build_plan();
       case (test_name)
         "back_to_back":  plan_back_to_back();
@@ -1167,6 +1206,7 @@ module ntd_tile_tb;
         "shifts":        plan_shifts();
         "random":        plan_random();
         "reset":         plan_reset();
+        "reset_rows":    plan_reset_rows();
         default: begin
           fail($sformatf("unknown test '%s'", test_name));
           open_run(1'b0);
