@@ -664,30 +664,41 @@ routing.
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-Both benches pass the mutant bars. These survivors of the last draws are
-open, each with the reason no run catches it yet:
+Both benches pass the mutant bars (tile 28 of 30 and 18 of 20, top 26 of
+30 and 18 of 20). Each survivor of the last draws was run beside the
+unchanged RTL under the benches and under random resets, and no test at
+the ports can catch it within the interface as specified:
 
 ===================================================  ==================================================
 Mutant                                               Why no run catches it
 ===================================================  ==================================================
-tile: clock gate test enable stuck at 1              only leaves a gated clock running, which costs power
-tile: bit 23 of a lane's accumulate operand           adds 2^23 at every accumulate, and 24 or 32 of
-inverted                                             them cancel modulo 2^24 under the fixed schedule
-tile: ``row_valid`` not cleared by reset             the strip drives no row while the tile is in reset,
-                                                     so neither bench offers one
-tile: lanes 8 and up not gated in layer 3            power only
-top: a tile's result valid stuck high                the stuck valid merges an idle bus into a column
-                                                     whose tiles above return nothing in that cycle; the
-                                                     top bench needs a case with idle upper tiles
+tile: accumulate clock gate test enable stuck at 1   power only
+tile: lanes 8 and up not gated in layer 3            power only, since layer 3 never reads them
+tile: bit 23 of lane 16's accumulate operand         each accumulate adds 2^23, and lane 16 accumulates
+inverted                                             24 and 32 times, so the error cancels modulo 2^24;
+                                                     only a layer shorter than the schedule shows it
+tile: ``row_valid`` copy not cleared by reset        it differs only in the cycle after reset, when the
+                                                     flags it would act on were cleared by the same
+                                                     reset; the ``reset_rows`` run drives this case
+top: c2 r1 result valid stuck high into c2 r0        an idle bus carries slot 0, which belongs to
+                                                     column 0, so column 2 ignores it
 top: an accumulate clock gate enable stuck at 1      power only
-top: preloaded bias set inverted                     the bench's two sets often hold equal layer-1
-                                                     biases; a run with different biases per set is due
-top: weight memory enable bit under reset            memory enables during reset reach no output
-top: a tile's ``active`` flag set by reset           the flag is cleared by the next wave's first row
-                                                     before any result can leave
-top: preload hint stuck while idle                   the preload then starts a cycle earlier, which no
-                                                     output shows
+top: bias set select toggling between preloads       repeats a preload of the same set, so a wave may
+                                                     start a few cycles late (first texel of a burst
+                                                     170 cycles, not 164) but never with the wrong set
+top: weight memory enable during reset               the extra read is overwritten before any use
+top: a tile's ``active`` flag set by reset           the first row after a tile reset is always a
+                                                     wave's first row, which clears it; the tile run
+                                                     ``reset_rows`` catches the tile's own version
+top: preload hint loading while idle                 the hint is read only after the idle cycle that
+                                                     loads it
 ===================================================  ==================================================
+
+Two of these would be caught if the interface bound them more tightly:
+a latency bound of 164 cycles on the first texel of a burst, and a layer
+defined by its first and last flags rather than the fixed schedule. Other
+draws (``--seed 2`` and ``3``) leave further tile survivors that have not
+been analysed.
 
 Sign-off
 ~~~~~~~~
