@@ -273,10 +273,11 @@ Memories, biases and shifts         Not cleared. A write that was accepted but n
                                     performed may be lost, and a weight row under
                                     read-modify-write at that edge may be corrupted. After a
                                     reset with no traffic in flight the contents are kept.
-After reset                         ``req_ready`` and ``fill_ready`` rise in the cycle after
-                                    the logic leaves reset, at the earliest the fifth cycle
-                                    after ``rst_n`` is first sampled high. A request in the
-                                    first cycle that ``req_ready`` is high is taken normally.
+After reset                         ``req_ready`` rises in the cycle after the logic leaves
+                                    reset, at the earliest the fifth cycle after ``rst_n`` is
+                                    first sampled high. A request in the first cycle that
+                                    ``req_ready`` is high is taken normally. ``fill_ready``
+                                    stays low until a latent load is armed.
 ==================================  ===========================================================
 
 Scan
@@ -284,7 +285,8 @@ Scan
 
 In scan shift ``scan_en`` is 1 and ``clk`` runs at up to 100 MHz. Each of
 the 16 chains runs from ``scan_in[k]`` to ``scan_out[k]``. The scan
-flip-flops have an inverting output, so a chain may invert. ``scan_en``
+flip-flops have an inverting output, so a chain of odd length returns its
+pattern inverted. ``scan_en``
 must be 0 in functional use.
 
 Tile ports
