@@ -65,12 +65,13 @@ proc place_clock_buffer {name master_name x y} {
     error "cts: no row at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) for $name"
 }
 
-# Connects a new buffer between an input net and a new output net of the
-# buffer's own name.
+# Connects a new buffer between an input net and a new output net named
+# after the buffer. Verilog keeps nets and instances in one name space, so
+# the net takes a suffix.
 proc drive_net {inst input_net} {
     set block [ord::get_db_block]
     [$inst findITerm A] connect $input_net
-    set output [odb::dbNet_create $block [$inst getName]]
+    set output [odb::dbNet_create $block "[$inst getName]_net"]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
     return $output
@@ -168,7 +169,7 @@ foreach iterm $sinks {
     }
 }
 set_dont_touch [get_cells clock_*]
-set_dont_touch [get_nets {clk clock_root clock_trunk* clock_spine* clock_row*}]
+set_dont_touch [get_nets {clk clock_root_net clock_trunk* clock_spine* clock_row*}]
 
 # STRIP TREE
 # Skew is bounded so that the tree is not spent on timing: the port
@@ -219,6 +220,30 @@ foreach iterm $memories {
 }
 set_dont_touch [get_cells clock_memory_*]
 set_dont_touch [get_nets clock_memory_*]
+
+# KEEP-OUTS UNDER CLOCK BUFFERS
+# The clock buffers stand on their planned points. Where one of them falls
+# on a keep-out that placement left under the grid's straps, the keep-out
+# goes.
+set clock_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match clock_* [$inst getName]]} {
+        lappend clock_buffers $inst
+    }
+}
+set removed 0
+foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    foreach inst $clock_buffers {
+        set box [$inst getBBox]
+        if {[$box xMax] > [$area xMin] && [$box xMin] < [$area xMax] && [$box yMax] > [$area yMin] && [$box yMin] < [$area yMax]} {
+            odb::dbBlockage_destroy $blockage
+            incr removed
+            break
+        }
+    }
+}
+puts "keep-outs under clock buffers taken out: $removed"
 
 # PORT BUDGETS
 # The constraints are read again so that the port delays count from the

@@ -32,6 +32,84 @@ foreach net [$block getNets] {
 }
 puts "tile hop nets kept as they are: $hops"
 
+# KEEP-OUTS UNDER THE GRID
+# In the band under the lowest tiles, where the column bases' registers
+# meet the tiles' south pins, the grid's via stacks from the M2 rails up
+# to the M5 straps left the router no room: the last violations of the
+# route sat on those straps. Cells are kept out from under each M5 strap
+# pair there, 0.1 um on either side.
+set tile_bottom {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ntd_tile"} {
+        set y [lindex [$inst getLocation] 1]
+        if {$tile_bottom eq "" || $y < $tile_bottom} {
+            set tile_bottom $y
+        }
+    }
+}
+set band_bottom [expr {$tile_bottom - [ord::microns_to_dbu 12.0]}]
+set margin [ord::microns_to_dbu 0.1]
+set straps {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M5"} {
+                continue
+            }
+            if {[$sbox yMin] < $tile_bottom && [$sbox yMax] > $band_bottom} {
+                lappend straps [list [$sbox xMin] [$sbox xMax]]
+            }
+        }
+    }
+}
+set straps [lsort -integer -index 0 [lsort -unique $straps]]
+
+# Taps placed with the floorplan stay, and the keep-outs stop short of them.
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] && [[$inst getMaster] getType] ne "BLOCK"} {
+        set box [$inst getBBox]
+        lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set keep_outs 0
+set last_right ""
+foreach strap $straps {
+    lassign $strap left right
+    if {$last_right ne "" && $left - $last_right < 4 * $margin} {
+        continue
+    }
+    set pair_right $right
+    foreach other $straps {
+        if {[lindex $other 0] > $right && [lindex $other 0] - $right < 4 * $margin} {
+            set pair_right [lindex $other 1]
+        }
+    }
+    set x1 [expr {$left - $margin}]
+    set x2 [expr {$pair_right + $margin}]
+    set bottom $band_bottom
+    foreach tap [lsort -integer -index 0 [lmap box $fixed_boxes {
+        lassign $box tap_x1 tap_y1 tap_x2 tap_y2
+        if {$tap_x2 <= $x1 || $tap_x1 >= $x2 || $tap_y2 <= $band_bottom || $tap_y1 >= $tile_bottom} {
+            continue
+        }
+        list $tap_y1 $tap_y2
+    }]] {
+        lassign $tap tap_y1 tap_y2
+        if {$tap_y1 > $bottom} {
+            odb::dbBlockage_create $block $x1 $bottom $x2 $tap_y1
+            incr keep_outs
+        }
+        set bottom [expr {max($bottom, $tap_y2)}]
+    }
+    if {$bottom < $tile_bottom} {
+        odb::dbBlockage_create $block $x1 $bottom $x2 $tile_bottom
+        incr keep_outs
+    }
+    set last_right $pair_right
+}
+puts "placement keep-outs under the grid's M5 straps: $keep_outs"
+
 # GLOBAL PLACEMENT
 # The strip is planned at 60%, and the channels take only port buffers,
 # repeaters and the column bases' registers.

@@ -95,16 +95,34 @@ if {$setup_slack < -14.0 || $hold_slack < -5.0} {
 }
 
 # DETAILED ROUTE
-# A route that ends with violations left is taken up once more from its
-# own wires, as the router suggests when it stops early: the last short
-# in the crowded band over the latent SRAMs went in the second call.
+# A call that ends with violations left is taken up again from its own
+# wires, as the router suggests when it stops early, while each call
+# lowers the count. The last violations sit in the channel under the
+# tiles' south pins, beside the grid's via stacks down to M2: a clean
+# rebuild ended its first call with 28 there and its second with 8.
 set route_options {-bottom_routing_layer M1 -top_routing_layer M7 -droute_end_iter 64}
+proc violations_left {report} {
+    set drc [open $report]
+    set count [regexp -all -line {^violation type} [read $drc]]
+    close $drc
+    return $count
+}
 detailed_route -output_drc $reports/5_route_drc.rpt {*}$route_options
-set drc [open $reports/5_route_drc.rpt]
-set left [regexp -all -line {^violation type} [read $drc]]
-close $drc
-if {$left > 0} {
+set left [violations_left $reports/5_route_drc.rpt]
+set calls 1
+while {$left > 0 && $calls < 5} {
     detailed_route -output_drc $reports/5_route_drc.rpt {*}$route_options
+    set before $left
+    set left [violations_left $reports/5_route_drc.rpt]
+    incr calls
+    puts "detailed route call $calls: $left violations left"
+    if {$left >= $before} {
+        break
+    }
+}
+if {$left > 0} {
+    write_db $results/5_route_failed.odb
+    error "route: $left violations left after $calls detailed route calls"
 }
 
 # FILL
