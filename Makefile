@@ -10,18 +10,25 @@ include tools/tile.mk
 include tools/top.mk
 include tools/gate.mk
 include tools/eqcheck.mk
+include tools/flat.mk
+include tools/reset.mk
+include tools/scan.mk
+include scripts/checks.mk
 
-.PHONY: help ci lock bench mutants flow layout place early floorplan-check floorplan-check-negative equivalence signoff handoff clean FORCE
+.PHONY: help ci lock bench coverage mutants flow layout place early floorplan-check floorplan-check-negative equivalence own-checks signoff handoff clean FORCE
 
 help:
 	@echo "make ci               the checks of every landing (the test command)"
 	@echo "make bench            both testbenches under sign-off's bench check"
+	@echo "make coverage         line and branch coverage of both testbenches"
 	@echo "make place            synthesis and placement of the tile, then the top"
+	@echo "make flow             both levels through detailed routing to GDS"
 	@echo "make early            sign-off's early checks on each placed level"
 	@echo "make floorplan-check  placed designs against the floorplan and scan targets"
 	@echo "make equivalence      the last netlist of each level against its RTL"
 	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
-	@echo "make signoff          every level to GDS, then the whole sign-off"
+	@echo "make own-checks       the project's own checks on the routed levels"
+	@echo "make signoff          every level to GDS, the whole sign-off, then the own checks"
 
 # SIGN-OFF GROUPS
 lock:
@@ -31,17 +38,20 @@ bench:
 	signoff run signoff/ntd_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ntd_tile.bench
 	signoff run signoff/ntd_top.toml --only lock,design,bench --out $(BUILD)/signoff/ntd_top.bench
 
+coverage:
+	signoff run signoff/ntd_tile.toml --only coverage --out $(BUILD)/signoff/ntd_tile.coverage
+	signoff run signoff/ntd_top.toml --only coverage --out $(BUILD)/signoff/ntd_top.coverage
+
 mutants:
 	signoff run signoff/ntd_tile.toml --only mutants -j 8 --out $(BUILD)/signoff/ntd_tile.mutants
 	signoff run signoff/ntd_top.toml --only mutants -j 8 --out $(BUILD)/signoff/ntd_top.mutants
 
 # FLOW
 # The tile goes to GDS first, since the top is placed against its routed
-# abstract. CI takes the top to placement only: its routing stage has not
-# yet closed in a clean rebuild from the committed scripts.
+# abstract. CI takes both levels through detailed routing to GDS.
 place: tile_place top_place
 
-flow: tile_final tile_abstract top_place
+flow: tile_final tile_abstract top_final
 
 layout: tile_final tile_abstract top_final top_abstract
 
@@ -84,16 +94,37 @@ handoff: layout
 	awk '/^PINS/,/^END PINS/' $(BUILD)/ntd_tile/6_final.def | grep -o '^ *- [^ ]*' | sed 's/^ *- //' > $(BUILD)/handoff/ntd_tile/pin_order.txt
 	@ls $(BUILD)/handoff/*
 
+# OWN CHECKS
+# What the sign-off command does not measure, each with a twin that must
+# fail on a bad input. Every check runs, and the target fails at the end
+# if any of them failed.
+OWN_CHECKS := scan_flush reset-x flat-timing clock-check crossing-check \
+	utilization-check cells-check
+OWN_NEGATIVES := scan_flush_negative reset-x-negative flat-timing-negative \
+	clock-check-negative crossing-check-negative utilization-check-negative \
+	cells-check-negative
+
+own-checks: layout
+	@failed=""; for check in $(OWN_CHECKS) $(OWN_NEGATIVES); do \
+	    echo "=== $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: all passed"
+
 # WHOLE SIGN-OFF
 # One level at a time, the tile first, since the top's levels check reads
-# the tile's run.
+# the tile's run. The own checks run whatever the verdict.
 signoff: layout
-	signoff run signoff/ntd_tile.toml -j 8 --out $(BUILD)/signoff/ntd_tile
-	signoff run signoff/ntd_top.toml -j 4 --out $(BUILD)/signoff/ntd_top
+	@status=0; \
+	signoff run signoff/ntd_tile.toml -j 8 --out $(BUILD)/signoff/ntd_tile || status=1; \
+	signoff run signoff/ntd_top.toml -j 4 --out $(BUILD)/signoff/ntd_top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # LANDING CHECKS
-CI_CHECKS := lock bench mutants flow early floorplan-check floorplan-check-negative \
-	gate gate_negative equivalence tile_equivalence_negative
+CI_CHECKS := lock bench coverage mutants flow early floorplan-check floorplan-check-negative \
+	gate gate_negative equivalence tile_equivalence_negative own-checks
 
 ci:
 	@passed=0; for check in $(CI_CHECKS); do \
@@ -103,6 +134,6 @@ ci:
 	done; echo "ci: $$passed passed, 0 failed"
 
 clean:
-	rm -rf $(BUILD)/ntd_tile $(BUILD)/ntd_top $(BUILD)/signoff
+	rm -rf $(BUILD)/ntd_tile $(BUILD)/ntd_top $(BUILD)/signoff $(BUILD)/flat $(BUILD)/reset $(BUILD)/scan $(BUILD)/checks
 
 FORCE:
