@@ -25,7 +25,7 @@ EQCHECK_TOP_BUDGET = 600
 # LAST STAGES
 # Each level is proved on the database of the last stage that its flow has.
 EQCHECK_TILE_STAGE = 6_final
-EQCHECK_TOP_STAGE = 3_place
+EQCHECK_TOP_STAGE = 6_final
 
 # Writes the netlist of level $(1) at stage $(2) and its functional copy.
 define eqcheck_netlist
