@@ -404,6 +404,32 @@ die that holds the netlist at 66%. The strip height is set by the weight
 SRAM (46.8 um plus two rows), which leaves the strip at 58% utilization.
 The channels are 8.016 um across (M5 tracks) and 8.1 um up (row pairs).
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The frozen RTL gives the block outline below. Cell areas are those of
+the placed netlists, scan flip-flops in and taps counted (runs tile-route-1
+and top-route-4), and the channels are 8 um rounded up to the grid.
+
+* Tile. 3,176 um2 of cells at 66% need 4,812 um2. At 2:1 on the row
+  grid that is 184 rows, 49.68 um high and 99.36 um wide, so the tile die
+  is 4,936 um2 and its core, inside the tap and rail margin, 4,830 um2
+  (65.8% placed).
+* Channels. 8.016 um across (M5 tracks) and 8.1 um up (row pairs).
+* Width. 4 x 99.36 + 3 x 8.016 = 421.49 um, on the site grid 421.524 um.
+* Strip. 7,727 um2 of cells at 60% and 7,326 um2 of SRAMs need
+  20,204 um2, which over the full width is 47.9 um. The weight SRAM and
+  two rows need 47.34 um, so the strip is 47.52 um (176 rows) and stands
+  at 60.8% placed.
+* Height. 47.52 + 8.1 + 4 x 49.68 + 3 x 8.1 + 8.1 = 286.74 um.
+* Notch. 210.762 x 115.560 um, east of the c1 column and above the
+  channel over row r1.
+* Area. The die box is 421.524 x 286.740 um = 120,868 um2, less the notch
+  (24,356 um2), so the block outline is 96,512 um2. The core is the die,
+  since the top has no margin inside its outline. The twelve tiles take
+  59,235 um2 and the SRAMs 7,326 um2, which leaves 29,952 um2 for the
+  strip's cells and the channels.
+
 Layout
 ~~~~~~
 
@@ -653,10 +679,12 @@ random            a random mix of every packet kind with random handshake timing
 The tile has its own testbench, which plays the strip's part. Its runs
 cover back-to-back waves whose layers have different biases, an idle
 start, a wave in which the tile gets no vector, result traffic from the
-north, the pass-through of every bus, shift and saturation extremes and
-reset in mid-wave.
+north, the pass-through of every bus, shift and saturation extremes,
+reset in mid-wave, and rows offered through a reset and in its release
+cycle (``reset_rows``).
 
-Mutants run in CI once both benches pass, and coverage from RTL freeze.
+Mutants run in CI once both benches pass, and coverage from RTL freeze
+on.
 A surviving mutant is answered with a better test. CI also runs the early
 sign-off checks of each level and the flow at full size through detailed
 routing.
@@ -705,9 +733,40 @@ Sign-off
 
 The tile is signed off alone and then the top, with each tile as a
 hardened block. Both levels run the sign-off command's whole set of
-checks. Our own scripts add a scan shift simulation through every chain,
-a short four-state simulation in which no control output is unknown after
-reset, flat timing across both levels, the straight-crossing check of
-every tile-to-tile net, and the floorplan check of utilization, keep-outs,
-pin sides, macro orientation, chains and routing layers. Until a level
-passes, each miss stands in the pending list with its figure.
+checks. Our own checks cover what the command does not measure. Each runs
+in ``make own-checks`` and ``make signoff``, and each has a twin that
+must fail on a bad input:
+
+======================  ==========================================================  ==========================
+Check                   What passes                                                 Pending key while it misses
+======================  ==========================================================  ==========================
+``scan_flush``          a pattern through all 16 chains of the routed top, tiles    ``ntd_top_scan_flush``
+                        in place as gates, each chain at its listed length
+``reset-x``             no valid or ready unknown after the minimum reset, on       ``ntd_tile_reset_x``,
+                        RTL and final netlist of both levels, in four states        ``ntd_top_reset_x``
+``flat-timing``         setup and hold over all paths, the hops and the             ``ntd_flat_timing``
+                        strip-to-tile paths, both levels flat, SS and FF, both
+                        modes
+``clock-check``         tile clock-pin spread 20 ps, skew 120 ps, insertion         ``ntd_top_clock_spread``,
+                        640 ps, flat, at SS, TT and FF                              ``ntd_top_skew``,
+                                                                                    ``ntd_top_insertion``
+``crossing-check``      every tile-to-tile net one straight M5 wire with no cell    ``ntd_top_crossing``
+``utilization-check``   tile 61 to 71% and strip 55 to 65% of placed cells          ``ntd_tile_utilization``,
+                                                                                    ``ntd_top_utilization``
+``cells-check``         SLVT at most 25% of cells, hold buffers under 7% of cell    ``ntd_*_slvt``,
+                        area, each level                                            ``ntd_*_hold_buffers``
+======================  ==========================================================  ==========================
+
+The floorplan check of utilization, keep-outs, pin sides, macro
+orientation, chains and routing layers runs in CI on the placed levels.
+The constraints set no limit on clock slew, so clock slew is not checked
+beyond the cells' own limits. Until a level passes, each miss stands in
+the pending list with its figure.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 3b807b7, the last change under ``rtl/``.
+Coverage (90% of lines and branches at both levels) runs in CI from the
+freeze on. Any later RTL change must name, in its commit, the report,
+review or failing test that calls for it.
