@@ -19,6 +19,10 @@ top-place-1     88b3950    placement   -57      n/a     n/a    n/a       n/a    
 top-place-2     88b3950    placement   +46.1    0       +0.7   n/a       n/a    9,100       ``top_placement.rst``
 top-cts-1       60cbb8c    clock tree  +23.2    0       +4.1   n/a       n/a    9,184       ``top_placement.rst``
 top-route-1     c4dacdd    route       +9.6     0       +4.2   0         1      10,610      ``top_route.rst``
+top-route-2     06a5712    route       n/a      n/a     n/a    0         498    n/a         ``top_route_closure.rst``
+top-route-3     f5b3d25    route       n/a      n/a     n/a    0         8      n/a         ``top_route_closure.rst``
+top-route-4     6739c1b    route       +52.4    0       +5.0   0         0      9,334       ``top_route_closure.rst``
+tile-signoff-2  33bc181    sign-off    +29.1    0       +5.1   0         0      3,305       ``ntd_tile_signoff_1.rst``
 ==============  =========  ==========  =======  ======  =====  ========  =====  ==========  ===========================
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each

@@ -85,3 +85,9 @@ Excerpt of the run's output::
     N/A   record       12 figures were written to runs/signoff.csv, not compared
     figures: synth_cells=17346 die_area_um2=4936.2 core_area_um2=4829.5 cell_area_um2=3304.5 wire_length_um=1.0951e+05 power_mw=14.081 period_ns=0.709 setup_slack_ns=0.029138 hold_slack_ns=0.005091 timed_endpoints=18526 exceptions=1 excepted_endpoints=0
     SIGNOFF PASS ntd_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+A second whole run (``tile-signoff-2``, at 33bc181) followed the tile
+bench's new ``reset_rows`` run, on the same GDS and netlists. It passed
+again with the same figures (27 checks passed; bench 13 of 13, mutants
+2 of 2), and its record check compared 14 figures with
+``runs/signoff.csv``.
