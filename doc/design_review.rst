@@ -153,8 +153,11 @@ Each fix below is now part of the plan or the interface specification.
        between them, and the row trunk runs east to the column bases
        (about 330 um to the c3 base, one cycle, met at SS). The plan's
        floorplan section says so. This change has not had a review of its
-       own.
-     - Top route run (no overflow, setup met), and the floorplan check
+       own. On the routed top of run top-route-4 every path meets setup at
+       SS, the row trunk's included (worst slack +52.4 ps in the flow's
+       timing and +23.5 ps flat across both levels).
+     - Top route runs (no overflow, setup met), flat timing, and the
+       floorplan check
 
 Checked and sound
 -----------------
