@@ -39,27 +39,45 @@ for vt in ("R", "L", "SL"):
     layout.read(f"{platform}/gds/asap7sc7p5t_28_{vt}_220121a.gds")
 
 # ROUTED TILE
-# The tile's layout is copied into its outline cell. The kit's cells and
-# vias under it are matched by name to those read already, so each stays
-# one cell; vias that only the tile uses are added.
-tile_layout = db.Layout()
-tile_layout.read(tile_gds)
-source = tile_layout.cell("ntd_tile")
-target = layout.cell("ntd_tile")
-mapping = db.CellMapping()
-mapping.from_names_full(layout, target.cell_index(), tile_layout, source.cell_index())
-target.copy_tree_shapes(source, mapping)
+# The tile's GDS is read into the same layout. Its kit cells and vias
+# carry the names of those read already and are skipped, so each stays one
+# cell, and the tile's own cell takes the place of its LEF outline.
+outline = layout.cell("ntd_tile")
+outline.name = "ntd_tile_outline"
+merge = db.LoadLayoutOptions()
+merge.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+layout.read(tile_gds, merge)
+tile = layout.cell("ntd_tile")
+for instance in layout.cell(top).each_inst():
+    if instance.cell_index == outline.cell_index():
+        instance.cell_index = tile.cell_index()
+layout.delete_cell(outline.cell_index())
 
 stream = db.Layout()
 stream.dbu = layout.dbu
 stream.create_cell(top).copy_tree(layout.cell(top))
 
 # CHECK
+# The merged tile must hold the same cells, instances and shapes as the
+# tile's own GDS.
+def contents(layout, cell):
+    children = sorted(layout.cell(index).name for index in cell.each_child_cell())
+    shapes = sum(cell.shapes(layer).size() for layer in layout.layer_indexes())
+    return children, cell.child_instances(), shapes
+
+
 empty = [cell.name for cell in stream.each_cell() if cell.is_empty() and cell.name not in memories]
 orphans = [cell.name for cell in stream.each_cell() if cell.name != top and cell.parent_cells() == 0]
 tiles = stream.cell("ntd_tile")
-if empty or orphans or tiles is None or tiles.is_empty():
+reference = db.Layout()
+reference.read(tile_gds)
+if empty or orphans or tiles is None:
     raise RuntimeError(f"stream: cells without layout {empty}, cells outside the top {orphans}")
+merged = contents(stream, tiles)
+expected = contents(reference, reference.cell("ntd_tile"))
+if merged != expected:
+    raise RuntimeError(f"stream: the merged tile has {merged[1]} instances of {len(merged[0])} cells and "
+                       f"{merged[2]} shapes, its GDS {expected[1]} of {len(expected[0])} and {expected[2]}")
 
 stream.write(stream_gds)
 print(f"stream: {stream.cells()} cells written to {stream_gds}")
