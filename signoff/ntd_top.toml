@@ -34,12 +34,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous to clk and passes through the three-stage reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in scan shift the synchronizer flip-flops are chain members and rst_n is held inactive by the tester"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
