@@ -8,9 +8,9 @@ request, fill and result ports of the interface specification, which
 also gives every port's behaviour. These notes cover what the integrator
 places, connects and times.
 
-Nothing has yet been measured on a routed layout. Every figure below is
-planned, and it will be replaced by the measured one as the flow delivers
-it.
+The figures below are measured on the routed layout of run top-route-4
+unless marked planned. ``make handoff`` writes every view into
+``build/handoff``.
 
 Views
 -----
@@ -36,10 +36,12 @@ see inside the block.
 Outline and pins
 ----------------
 
-The block is a rectangle of about 412.8 x 286.4 um with its northeast
-corner cut away (see the plan, section Floorplan). The notch, about 206.4 x
-113.2 um, is left for the texture L1 and filter unit. The block places and
-routes nothing in it.
+The block is a rectangle of 421.524 x 286.740 um with its northeast
+corner cut away (see the plan, section Floorplan). The notch, 210.762 x
+115.560 um from (210.762, 171.180), is left for the texture L1 and filter
+unit. The block places and routes nothing in it. Its LEF has a 421.524 x
+286.740 um outline, and its obstructions on every layer cover the L shape
+and leave the notch open.
 
 ===================================  ======  ============================  ======
 Pins                                 Count   Edge                          Layer
@@ -65,8 +67,11 @@ Clock
 
 ``clk`` is the only clock, at 709 ps in function and up to 100 MHz in
 scan shift. The block has no generated clock and drives no clock out.
-Insertion delay from the ``clk`` pin to the block's registers is at most
-640 ps, with skew of at most 120 ps (planned).
+Insertion delay from the ``clk`` pin to the block's registers, counted
+flat through the tiles, is 332.6 to 434.7 ps at SS, 256.0 to 329.6 ps at
+TT and 212.4 to 271.4 ps at FF (limit 640 ps). Skew over every register
+of both levels is 50.3 ps at SS (late arrivals), within the limit of
+120 ps.
 
 The port budgets below count from the mean clock arrival at the block's
 registers. The shader core's tree should therefore drive the ``clk`` pin
@@ -85,9 +90,10 @@ Scan
 ----
 
 The block has 16 chains, from ``scan_in[k]`` to ``scan_out[k]``, which
-may invert. They shift at up to 100 MHz with ``scan_en`` high, and
-``scan_en`` must be 0 in functional use. A chain holds about 3,600
-flip-flops (est.).
+invert when their length is odd. They shift at up to 100 MHz with
+``scan_en`` high, and ``scan_en`` must be 0 in functional use. Chain k
+runs through chain k mod 4 of three tiles and then a segment of strip
+flip-flops, and holds 4,173 to 4,177 flip-flops.
 
 Power
 -----
@@ -98,8 +104,8 @@ static drop from those straps to the cells is at most 3% a rail, 1% in
 the tile and 2% at the top, so the shader core's own drop adds to that.
 
 The SRAMs are counted at 17 mW together (six at 2.0 mW and two at
-2.5 mW). Each tile is counted at the power of its own sign-off run, which is not yet
-available.
+2.5 mW). Each tile is counted at the power of its own sign-off run,
+14.1 mW at TT on the workload.
 
 Port timing
 -----------
@@ -125,9 +131,5 @@ Every port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
 Not yet delivered
 -----------------
 
-* Every view in the table above. No level has yet been routed.
-* Measured insertion delay, skew and port timing at each corner.
-* The tile's power and the block's total power.
-* The chain lengths and order after stitching.
-* How the top's LEF shows the notch.
-* Sign-off of the tile and of the top.
+* The top's whole sign-off result and its power and drop figures.
+* A check of the hand-off views by a tool of the shader core's flow.
