@@ -147,7 +147,18 @@ module ntd_tile_io (
     end
 
     // The schedule keeps results of one column at least two cycles apart.
-    result_collision : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(own_valid && res_in_valid))
+    // The check waits for a first reset: from a power-up state the tile
+    // above follows no schedule. The flag has no other load, so synthesis
+    // drops it.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    result_collision : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(own_valid && res_in_valid))
         else $error("tile result and result from the north in one cycle");
 
 endmodule
