@@ -39,3 +39,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped for scan flip-flops after the floorplan and the strip's segments are stitched after placement"
+
+[[retimed]]
+registers = ["u_result.*"]
+reason = "register by register, 228 registers of the result collector (those that delivery updates) differ in next state from the RTL after synthesis; the equivalence checker proves the final netlist equal to the RTL with registers not paired one to one (make top_equivalence)"
