@@ -91,3 +91,8 @@ bench's new ``reset_rows`` run, on the same GDS and netlists. It passed
 again with the same figures (27 checks passed; bench 13 of 13, mutants
 2 of 2), and its record check compared 14 figures with
 ``runs/signoff.csv``.
+
+A third whole run (``tile-signoff-3``, at caeb146) followed the change
+that arms the tile's result collision assertion only after a first
+reset. The netlists were byte-identical to those before, and the run
+passed with the same figures (27 checks passed).
