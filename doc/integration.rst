@@ -131,5 +131,8 @@ Every port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
 Not yet delivered
 -----------------
 
-* The top's whole sign-off result and its power and drop figures.
+* A static drop within the limit: the top's whole sign-off (run
+  top-signoff-1) measured 2.33% on VDD and 2.11% on VSS against 2%, worst
+  at the tiles of column c0. The block draws 259.6 mW at TT on the
+  workload, with each tile at 14.1 mW.
 * A check of the hand-off views by a tool of the shader core's flow.

@@ -766,7 +766,11 @@ the pending list with its figure.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 3b807b7, the last change under ``rtl/``.
-Coverage (90% of lines and branches at both levels) runs in CI from the
-freeze on. Any later RTL change must name, in its commit, the report,
-review or failing test that calls for it.
+The RTL is frozen at commit 3b807b7, the last change under ``rtl/``
+before the first whole sign-off of the top. Coverage (90% of lines and
+branches at both levels) runs in CI from the freeze on. Any later RTL
+change must name, in its commit, the report, review or failing test that
+calls for it. One has since been made: ecaffda arms the tile's result
+collision assertion only after a first reset, because the top's
+gate-level simulation from random starts failed on it at time 0. Both
+levels' netlists stayed byte-identical.
