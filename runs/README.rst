@@ -25,6 +25,7 @@ top-route-4     6739c1b    route       +52.4    0       +5.0   0         0      
 tile-signoff-2  33bc181    sign-off    +29.1    0       +5.1   0         0      3,305       ``ntd_tile_signoff_1.rst``
 tile-signoff-3  caeb146    sign-off    +29.1    0       +5.1   0         0      3,305       ``ntd_tile_signoff_1.rst``
 top-signoff-1   caeb146    sign-off    +46.4    0       +3.2   0         0      9,346       ``ntd_top_signoff_1.rst``
+top-record-1    38067de    record      +46.4    0       +3.2   0         n/a    9,346       ``ntd_top_signoff_1.rst``
 ==============  =========  ==========  =======  ======  =====  ========  =====  ==========  ===========================
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each
