@@ -13,33 +13,45 @@ and closed for hold at FF.
 ![Routed top level: twelve tiles in four columns, the notch to the northeast, SRAMs in the south strip](doc/images/ntd_top_route.png)
 
 **Status: not signed off.** The tile passes the whole sign-off (`SIGNOFF
-PASS`). The top was routed to GDS at full size once, with its second
-detailed route run by hand; a clean rebuild of its routing stage does not
-yet close, so `make ci` takes the top to placement and `make layout` stops
-at the top's route. The top's whole sign-off has not been run; only its
-bench, coverage, mutant, early and timing checks have. Flat timing across both levels and the project's own scan, clock
-and four-state checks are not written yet. Open items stand in
-`signoff/pending`.
+PASS`, run tile-signoff-3). The top routes to GDS from the committed
+scripts with no router violation (top-route-4), and its whole sign-off
+(top-signoff-1) passes 28 checks, timing, LVS, DRC, gate-level
+simulation and mutants among them. It misses the static IR drop limit
+(2.33% on VDD and 2.11% on VSS against 2%, worst at the tiles of column
+c0), which stands in `signoff/pending`, and its record check failed
+because the top had no recorded figures yet; those were then recorded.
+The project's own checks (scan shift through all 16 chains, four-state
+reset runs, flat timing, clock figures, straight crossings, utilization,
+SLVT share and hold-buffer area) all pass on that layout. The RTL is
+frozen at commit 3b807b7, with one later change to an assertion (see
+`doc/plan.rst`, section RTL freeze, with the block outline derived from
+the required utilizations).
 
 ## Targets and results
 
-Each figure names its run (`runs/README.rst`) and the commit it comes from.
+Each figure names its run (`runs/README.rst`). Flat figures come from
+`make own-checks` on the layout of top-route-4 (commit 6739c1b), which
+top-signoff-1 signed.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, functional mode, SS | 709 ps | tile +29.1 ps (sign-off); top +22.9 ps (sign-off timing groups) | tile-signoff-1 ed150ae; top-route-1 c4dacdd |
-| Hold at FF | 0 ps slack | tile +5.1 ps; top +3.2 ps | tile-signoff-1; top-route-1 |
-| Texel interval, sustained | at most 8 cycles | 8 (one set and alternating sets) | top bench, 3b807b7 |
-| Texel latency, lone texel, idle block | at most 128 cycles | 120 | top bench, 3b807b7 |
-| Tile utilization | 66% | 66.0% placed, 68.8% routed | tile-signoff-1 |
-| Strip utilization | 60% | 58.3% placed | top-place-2 88b3950 |
-| SLVT share | at most 25% of cells | tile 2.9%; top 12.5% | tile-signoff-1; top-route-1 |
-| Hold buffers | under 7% of cell area | tile 3.5%; top 0.8% | tile-signoff-1; top-route-1 |
-| Tile clock-pin match | 20 ps | 8.9 ps at SS, 7.9 ps at FF | top-route-1 (flow's timing) |
-| Skew, insertion (flat) | 120 ps, 640 ps | about 96 ps and 417 ps at SS, from the tile's timing view, not flat | top-route-1 |
-| Static IR drop | 1% tile, 2% top | tile 0.42%; top not run | tile-signoff-1 |
-| Tile power | (feeds the top's drop) | 14.1 mW at TT on the workload | tile-signoff-1 |
-| Cells | about 25,000 a tile | 20,730 a tile routed (LANES = 32); 45,882 synthesized in the strip | tile-signoff-1; top-place-2 |
+| Setup, functional mode, SS | 709 ps | tile +29.1 ps; top +46.4 ps (both sign-off); flat +23.5 ps | tile-signoff-3; top-signoff-1; top-route-4 |
+| Hold at FF | 0 ps slack | tile +5.1 ps; top +3.2 ps (both sign-off); flat +6.1 ps | tile-signoff-3; top-signoff-1; top-route-4 |
+| Tile-to-tile hops, flat | setup and hold met | setup +267.9 ps at SS, hold +63.0 ps at FF | top-route-4 |
+| Straight crossings | every hop one straight M5 wire | 4,776 of 4,776 | top-route-4 |
+| Texel interval, sustained | at most 8 cycles | 8 (one set and alternating sets) | top bench |
+| Texel latency, lone texel, idle block | at most 128 cycles | 120 | top bench |
+| Tile utilization | 66% | 65.8% placed, 68.8% routed | tile-signoff-3 |
+| Strip utilization | 60% | 62.1% placed, 64.0% routed | top-route-4 |
+| SLVT share | at most 25% of cells | tile 2.9%; top 4.9% | tile-signoff-3; top-route-4 |
+| Hold buffers | under 7% of cell area | tile 3.5%; top 1.6% | tile-signoff-3; top-route-4 |
+| Tile clock-pin match, flat | 20 ps | 14.0 ps at SS, 10.4 at TT, 8.7 at FF | top-route-4 |
+| Skew at the registers, flat | 120 ps | 50.3 ps at SS (late arrivals, every register of both levels); 102.1 ps from the earliest early to the latest late arrival; the timer's own skew report reads 133.0 ps, counting the 5% derates and clock-gate latches as targets | top-route-4 |
+| Insertion delay, flat | at most 640 ps | 434.7 ps at SS, 271.4 ps at FF | top-route-4 |
+| Scan chains | 16, balanced within 10% | 4,173 to 4,177 flip-flops, all 16 flushed | top-route-4 |
+| Static IR drop | 1% tile, 2% top | tile 0.42%; top 2.33% VDD, 2.11% VSS (missed) | tile-signoff-3; top-signoff-1 |
+| Power, workload at TT | (feeds the drop) | tile 14.1 mW; top 259.6 mW with twelve tiles | tile-signoff-3; top-signoff-1 |
+| Cells | about 25,000 a tile | 20,730 a tile routed (LANES = 32); 55,712 at the top routed | tile-signoff-3; top-route-4 |
 
 ## Using it
 
@@ -49,20 +61,24 @@ The flow, the benches and the checks run from `make`:
 |---|---|
 | `make ci` | every landing check; the test command that CI runs |
 | `make bench` | both testbenches under the sign-off bench check |
-| `make flow` | the tile from RTL to GDS and its abstract, then the top to placement |
-| `make layout` | both levels to GDS and their abstracts (the top's route does not yet close) |
+| `make coverage` | line and branch coverage of both testbenches |
+| `make flow` | both levels from RTL through detailed routing to GDS |
+| `make layout` | both levels to GDS and their abstracts |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels |
 | `make early` | sign-off's early checks on each placed level |
 | `make floorplan-check` | the placed levels against the floorplan and scan targets |
 | `make gate` | the placed-design gate: constraints, placement, supplies, slack |
 | `make equivalence` | each level's last netlist proved equal to its RTL |
+| `make own-checks` | the project's own checks on the routed levels, each with a failing twin |
+| `make signoff` | both levels to GDS, the whole sign-off of each, then the own checks |
 
 `build/` holds every generated file and is never committed.
 
 ## Tools
 
 The project needs the installed sign-off command `signoff`, whose
-`SIGNOFF PASS` is the only sign-off, and Verilator for the testbenches.
+`SIGNOFF PASS` is the only sign-off, Verilator for the testbenches and
+KLayout for the GDS merge.
 Synthesis, place and route and equivalence run on the tools listed in
 [tools/README.rst](tools/README.rst), which holds every script that names
 them. The kit is ASAP7 from the installed flow platform.
