@@ -592,13 +592,17 @@ Load                 Number  Each (mW)    Source
 ===================  ======  ===========  ========================
 ``fakeram_256x64``   6       2.0          listed in the limits
 ``fakeram7_64x256``  2       2.5          listed in the limits
-``ntd_tile``         12      14.1         tile-signoff-1
+``ntd_tile``         12      14.1         tile-signoff-3
 ===================  ======  ===========  ========================
 
 The tile's figure is its workload power at TT from its own sign-off run,
 which also read a drop of 0.42% inside the tile. Twelve tiles draw about
 169 mW, ten times the SRAMs' 17 mW, so the top's drop is set by the
-tiles.
+tiles. The top's sign-off (top-signoff-1) counted 259.6 mW for the whole
+block and read a drop of 2.33% on VDD and 2.11% on VSS, over the top's
+share of 2%. The worst drops sit at the tile centres of column c0, and
+the grid between the M9 straps and the tiles' M6 pins (M7 straps 0.544 um
+wide at a 21.6 um pitch) has not yet been made denser.
 
 Timing budgets
 --------------
