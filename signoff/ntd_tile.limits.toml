@@ -20,3 +20,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# Outline at RTL freeze: placed cells at 66% utilization, 2:1 on the row
+# grid, 99.36 x 49.68 um.
+[[goal]]
+figure = "die_area_um2"
+max = 4936.3

@@ -64,3 +64,9 @@ max = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 128
+
+# Outline at RTL freeze: tiles at 66% and the strip at 60% of their placed
+# cell area, 8 um channels; 421.524 x 286.740 um box (the notch lies inside it).
+[[goal]]
+figure = "die_area_um2"
+max = 120868
