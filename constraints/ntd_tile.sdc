@@ -4,6 +4,14 @@ create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 21.0 [get_clocks clk]
 set_clock_uncertainty -hold 8.0 [get_clocks clk]
 
+# DESIGN RULES
+# The trees are built to 50 ps at their sinks at SS, and their trunk and
+# branch nets are held to 100 ps. Data nets are held to 200 ps, under a
+# third of the period, and every net to a fanout of 64.
+set_max_transition 100.0 -clock_path [get_clocks clk]
+set_max_transition 200.0 -data_path [get_clocks clk]
+set_max_fanout 64 [current_design]
+
 # MODE
 # Hold scan_en at the mode's value: 0 in functional use, 1 in scan shift.
 set_case_analysis $scan_enable [get_ports scan_en]
