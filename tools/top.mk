@@ -78,12 +78,17 @@ $(TOP_DIR)/top_place.png: $(TOP_DIR)/3_place.odb flow/top/picture.tcl
 	$(call top_run,LAYOUT_DEF=$(TOP_DIR)/3_place.def LAYOUT_IMAGE=$@ $(TOP_PICTURE) flow/top/picture.tcl,3_picture)
 
 # CLOCK TREE
+# laypnr's tree builder takes a slew aim at the registers and a skew bound,
+# which keeps the port registers near the mean arrival.
+TOP_CTS_ARGS = -max_slew 50 -max_skew 30
+
 $(TOP_STAMPS)/cts: $(TOP_DIR)/3_place.odb FORCE
+	@mkdir -p $(TOP_STAMPS) && echo '$(TOP_CTS_ARGS)' > $(TOP_STAMPS)/cts_args
 	@scripts/content_stamp $@ $< $(TOP_SDC) $(TOP_SETTINGS) flow/top/cts.tcl \
-	    $(TOP_TILE_VIEWS)/ntd_tile_ss.lib $(TOP_TILE_VIEWS)/ntd_tile_ff.lib
+	    $(TOP_TILE_VIEWS)/ntd_tile_ss.lib $(TOP_TILE_VIEWS)/ntd_tile_ff.lib $(TOP_STAMPS)/cts_args
 
 $(TOP_DIR)/4_cts.odb: $(TOP_STAMPS)/cts
-	$(call top_run,$(TOP_PNR) flow/top/cts.tcl,4_cts)
+	$(call top_run,CTS_ARGS="$(TOP_CTS_ARGS)" $(TOP_PNR) flow/top/cts.tcl,4_cts)
 	@cat $(TOP_REPORTS)/4_cts_summary.txt
 
 # ROUTING
