@@ -79,8 +79,10 @@ proc drive_net {inst input_net} {
 
 # TRUNK
 # The clock enters at the middle of the south edge. The port buffer stands
-# beside the pin; the trunk buffer above it, in the channel over the strip,
-# drives both spines over equal lengths of that channel.
+# beside the pin. Above it, in the channel over the strip, two trunk
+# buffers side by side each drive one spine over equal lengths of that
+# channel. One buffer driving both halves gave 102 ps of slew at the spine
+# buffers.
 set clock_net [[$block findBTerm clk] getNet]
 set clock_pin [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
 set clock_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
@@ -94,12 +96,15 @@ foreach iterm $sinks {
 }
 set inst [place_clock_buffer clock_root $trunk_cell $clock_x [ord::microns_to_dbu 1.0]]
 set root [drive_net $inst $clock_net]
-set inst [place_clock_buffer clock_trunk $trunk_cell $clock_x $base]
-set trunk [drive_net $inst $root]
+set trunk_width [[[ord::get_db] findMaster $trunk_cell] getWidth]
+set inst [place_clock_buffer clock_trunk_to_west $trunk_cell [expr {$clock_x - $trunk_width}] $base]
+set trunk_to_west [drive_net $inst $root]
+set inst [place_clock_buffer clock_trunk_to_east $trunk_cell [expr {$clock_x + $trunk_width}] $base]
+set trunk_to_east [drive_net $inst $root]
 set inst [place_clock_buffer clock_trunk_west $trunk_cell $spine_west $base]
-set trunk_west [drive_net $inst $trunk]
+set trunk_west [drive_net $inst $trunk_to_west]
 set inst [place_clock_buffer clock_trunk_east $trunk_cell $spine_east $base]
-set trunk_east [drive_net $inst $trunk]
+set trunk_east [drive_net $inst $trunk_to_east]
 
 # WEST SPINE
 # Four crossings, fed as an H: the spine's middle drives the middles of
@@ -178,8 +183,7 @@ clock_tree_synthesis \
     -clk_nets [list [$strip_west getName] [$strip_east getName]] \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx12f_ASAP7_75t_L} \
-    -max_slew 50 \
-    -max_skew 30
+    {*}$::env(CTS_ARGS)
 
 # SRAM CLOCKS
 # Each SRAM gets a buffer of its own beside its clock pin, a twin of the

@@ -19,7 +19,16 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # strip's M6 straps and the tiles' M6 supply pins. M9 is the block's supply
 # pin layer. The kit's spacing rules need wider cut pitches than the grid
 # would choose: 0.078 um on V6 and 0.114 um on V8.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
+#
+# M7 has eight pairs per tile pitch, with one pair astride the middle of
+# every tile. The drop analysis draws a tile's current at the middle of
+# its M6 supply pins, and with pairs every 21.6 um, 3.4 um of M6 between
+# a strap and that point gave 10 of the 16 mV of drop in column c0.
+set m7_width [ord::microns_to_dbu 0.544]
+set m7_pitch_dbu [expr {($tile_width + $channel_x) / 8}]
+set m7_pitch [ord::dbu_to_microns $m7_pitch_dbu]
+set m7_offset [ord::dbu_to_microns [expr {($tile_width / 2 - $m7_width) % $m7_pitch_dbu}]]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
