@@ -1,12 +1,17 @@
 Bandura-NTD design review
 =========================
 
-Before design work began, the plan was reviewed by engineers who had no
-part in it and who had only the requirements and the plan. They worked
-concrete cases through it and reported only faults they could show. Rows
-R1 to R9 come from that review, and rows S1 to S3 from a second review of
-the revised plan. Row F1 is a change that the top's routing forced later.
-Each fix below is now part of the plan or the interface specification.
+Before design work began, the plan was read against the requirements in
+review rounds that worked concrete cases through it and kept only faults
+that a failing case could show. Rows R1 to R9 come from the first round,
+and rows S1 to S3 from a second round on the revised plan. Each of their
+fixes is now part of the plan or the interface specification.
+
+Row F1 is a layout change that the top's routing forced later, the move of
+the weight SRAMs to the west end of the strip. Rows F2 to F7 come from a
+round on that change alone, worked on the routed top of run top-route-4
+and on the static drop map of its sign-off. Their fixes are open unless
+the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -62,8 +67,10 @@ Each fix below is now part of the plan or the interface specification.
        next wave's set is fixed 8 cycles before the tiles are free, a later
        choice starts 8 cycles late, and an idle start loads its biases
        during the front end.
-     - Top bench, workload, latency and alternate runs (the last with a
-       texel of the other set arriving just before the tiles are free)
+     - Top bench, workload, latency and alternate runs. Open for the late
+       choice: no run aims a texel of the other set at the 8 cycles before
+       the tiles are free, and the random runs reach it only by chance,
+       unmeasured.
    * - R5
      - The tile cannot finish in 100 cycles. The 88 layer cycles, two gaps,
        the last accumulate, eight serial requantizes and the result register
@@ -123,7 +130,9 @@ Each fix below is now part of the plan or the interface specification.
        instance at the power of its own sign-off run by default, so the
        tiles' currents are applied at their supply pins. The plan records
        the tile's power (14.1 mW from its sign-off run).
-     - Top IR-drop check in the full sign-off run (not yet run)
+     - Top IR-drop check of top-signoff-1, which counted each tile at
+       14.08 mW. It failed at 2.33% on VDD and 2.11% on VSS, which stand
+       in the pending list.
    * - S2
      - A synchronizer with an asynchronous clear lets reset assertion reach
        the synchronous logic and the handshake pins at any time within a
@@ -134,8 +143,8 @@ Each fix below is now part of the plan or the interface specification.
        asynchronous clear, and a fourth applies reset. The readies and
        ``res_valid`` are cleared from the third stage. The minimum reset
        grew by one cycle.
-     - Top bench, reset run (``rst_n`` falling at any time within a period,
-       during each handshake)
+     - Top bench, reset run (``rst_n`` falling at a random point from 30%
+       to 80% of a period, during each handshake)
    * - S3
      - A second latent load accepted while the first still awaits its beats
        takes beats meant for the first.
@@ -144,26 +153,128 @@ Each fix below is now part of the plan or the interface specification.
        latent is written.
      - Top bench, latents run (a second load sent right after the first)
    * - F1
-     - Layout change after the review: with the weight SRAM pair at the
+     - Layout change after the review. With the weight SRAM pair at the
        middle of the strip, the west SRAM filled the strip's height and
        stood across every east-west wire, so global routing kept 10,300
        gcell edges over capacity.
      - High
      - The pair moved to the west end of the strip with the row register
        between them, and the row trunk runs east to the column bases
-       (about 330 um to the c3 base, one cycle, met at SS). The plan's
-       floorplan section says so. This change has not had a review of its
-       own. On the routed top of run top-route-4 every path meets setup at
-       SS, the row trunk's included (worst slack +52.4 ps in the flow's
-       timing and +23.5 ps flat across both levels).
-     - Top route runs (no overflow, setup met), flat timing, and the
-       floorplan check
+       (about 330 um to the middle of the c3 base). The plan's floorplan
+       section says so. On the routed top of top-route-4 every path meets
+       setup at SS, the row trunk's included (worst slack +52.4 ps in the
+       flow's timing and +23.5 ps flat across both levels). Rows F2 to F7
+       review the move.
+     - Top route runs (top-route-4 has no overflow and meets setup), flat
+       timing on top-route-4, and the floorplan check (SRAM orientation
+       and keep-outs)
+   * - F2
+     - The row trunk now runs from the gap between the weight SRAMs (33.25
+       to 53.3 um) to the c3 base, which spans 322.1 to 421.5 um, so a row
+       bit travels about 270 to 390 um. The plan's budget of about 300 ps
+       was worked for the middle position. On top-route-4 the worst trunk
+       path, ``row_weights[175]`` into ``u_base3``, takes 521.3 ps from its
+       clock pin to the capturing data pin at SS (119.2 ps clock to output
+       and five buffer stages, one of 160.8 ps). After pessimism removal
+       the base's clock comes 40.9 ps earlier than the weight store's. The
+       path meets setup by 78.3 ps, about 11% of the period.
+     - Low
+     - No change to the design. Every column base takes the row in the same
+       cycle, so the schedule and the row-to-texel order do not depend on
+       the distance, and no pipeline register is needed. The plan's budget
+       row must give the west-end trunk. The trunk nets have not been held
+       to the 200 ps data slew limit that the constraints set after
+       top-route-4.
+     - Row trunk section of the final timing report of top-route-4. Open
+       for the plan's budget row and for the trunk's slew on the next
+       routed top.
+   * - F3
+     - The SRAM views are typical only. The constraints derate the SRAMs'
+       cell delays by 10% but not their timing checks, so the 50 ps setup
+       and hold of every SRAM input are used as typical values at SS and
+       FF. Hold into the weight SRAMs is the closest SRAM check. At FF on
+       top-route-4 address bit 4 of set 1 holds by 15.5 ps (behind two
+       hold buffers) and write data bit 177 of set 0 by 15.8 ps. With ideal
+       clocks at placement the address and write data pins of set 1 were
+       3.0 ps short, as the pending list records.
+     - Low
+     - None yet. A 10% margin on the 50 ps check takes 5 ps, which the
+       routed top still meets. The check should be derated with the
+       delays (a cell check derate on the memories), or the figures marked
+       as resting on the typical check.
+     - Open. The figures come from a timing session on the routed
+       database of top-route-4, reading paths into and out of the SRAM
+       pins at SS and FF.
+   * - F4
+     - In the static drop map of top-route-4 (worst 2.33% at tile c0 r3,
+       as in top-signoff-1), the strip's worst point is at (89.0, 33.8) um,
+       2.4 um east of the back edge of the set 1 SRAM, with 11.5 mV on VDD
+       and 10.9 mV on VSS. The rest of the strip's west 80 um stays at 6.5
+       to 8.1 mV, and the latent SRAMs' area reaches 10.8 mV. The 1,728
+       bias flip-flops of both sets stand east of the weight SRAMs (80% of
+       them between 85.8 and 113.8 um), are clocked in every cycle and draw
+       2.8 mW at TT. The 10 um square around the worst point holds 79 of
+       them, 52 hold buffers, a buffer of the strip's clock tree and two
+       leaf buffers.
+     - Low
+     - None needed at that figure, which stays inside the top's 2% share
+       (14 mV) by 2.5 mV. The top's grid has since gained M7 strap pairs
+       (commit 7603908), which no recorded run has measured in the strip.
+       Note that the sign-off's instance power lists each SRAM at 3.9 to
+       4.0 mW, above the 2.0 and 2.5 mW of the plan's load table. Which
+       figure the drop map used was not determined.
+     - Open. The top IR-drop check on a routed top with the new grid,
+       with the strip's worst point reported beside the tiles'.
+   * - F5
+     - The scan chains run through the weight store, and its memory
+       enable, write and address registers are scan flip-flops that reach
+       the SRAM pins with no ``scan_en`` term in the wrapper. The latent
+       buffer's wrapper has none either. During scan shift those registers take
+       the shifted data, so every SRAM is written at arbitrary rows, and
+       the biases and shifts, which are flip-flops in the chains, are
+       overwritten too. The interface specification's Scan section does
+       not say that configuration and latents are lost after shift, while
+       its Reset section says that contents survive a quiet reset.
+     - Low
+     - The interface specification must state that weights, biases, shifts
+       and latents are undefined after scan shift and must be loaded again.
+       No change to the design.
+     - Open (interface specification). The scan flush on top-route-4 shows
+       the chains themselves.
+   * - F6
+     - The weight SRAMs fill the strip's height (46.8 of 47.52 um), so every
+       wire from the row register's gap going east crosses the set 1 SRAM
+       on M6 or climbs into the channel above it, where the c0 base's
+       registers meet the about 600 south pins of tile c0 r0. The scan pins
+       stayed under c0 (centred at 49.7 um, inside the gap), so the 16
+       ``scan_in`` and 16 ``scan_out`` nets leave the same gap. The 498
+       router violations of top-route-2 sat partly at x 60 to 90 um, y 47
+       to 55 um, right over the set 1 SRAM, and the router's estimate for
+       top-route-3 peaked at 147% near (83.2, 54.7) um.
+     - Low
+     - Closed for top-route-4 by the two fixes of the top route closure
+       record (noise cures off, keep-outs under the grid's straps), which
+       route with no violation. The router's estimate there still had
+       4.5% of the die over capacity, at most 122%, and the record does
+       not say where.
+     - Top-route-4 (no router violation) and the detailed route of the top
+       in CI. Open for the estimate's peak location on the next routed
+       top.
+   * - F7
+     - The plan's layout sketch still draws the weight SRAMs in the middle
+       of the strip with the collector and reset to their west. The text
+       under it and the macro script put the pair at the west end under c0
+       (set 0 MY at 0 um, set 1 R0 at 53.3 um), and the result and reset
+       pins leave under the c0 to c1 channel, east of the pair.
+     - Low
+     - The plan's sketch must show the west-end pair.
+     - Open (plan)
 
 Checked and sound
 -----------------
 
-The reviewers also worked these cases and found no fault. The timing
-figures are their estimates, which the timing runs replace.
+The first two rounds also worked these cases and found no fault. Their
+timing figures were estimates, which the timing runs replace.
 
 * The 24-bit accumulator cannot overflow. The largest magnitude is
   655,360 (a bias of -2,048 shifted left 6, plus 32 products of 128 by
@@ -175,7 +286,19 @@ figures are their estimates, which the timing runs replace.
 * Request and fill wires cross two tile heights in about 220 ps of their
   425 ps.
 * The SRAM read takes about 240 ps with the derate of a typical-only view.
-* The row trunk takes about 300 ps over 206 um.
+* The row trunk takes about 300 ps over 206 um. This held for the middle
+  position only, and row F2 gives the west-end figure.
 * Tile-hop hold closes at FF with 20 ps of clock-pin mismatch.
 * The lane multiply and accumulate close in one cycle each at SS.
 * The eight SRAMs fit the strip with the planned logic gaps.
+
+The round on F1 found these sound on top-route-4:
+
+* The weight SRAM read gives 239.8 ps from clock to output at SS with the
+  derate, and the read register beside each SRAM meets setup by 355.1 ps.
+  Setup into the SRAM pins is met by 89.6 ps.
+* The buffer beside each weight SRAM's clock pin puts the pins at 347.1 to
+  401.8 ps (set 0) and 349.7 to 405.1 ps (set 1) at SS, inside the strip
+  registers' 332.6 to 415.1 ps. On the closest hold path into set 1 the
+  clock difference left after pessimism removal is about 4 ps. The flat
+  clock check counts these pins among the registers.
