@@ -300,6 +300,9 @@ result. Inputs ``*_in_*`` of the northbound buses are on the south edge,
 their outputs on the north edge at the same x. ``res_in_*`` is on the
 north edge and ``res_out_*`` on the south edge.
 
+A single cycle of ``rst_in_n`` low resets the tile as fully as a longer
+one.
+
 ========================  ====  =====  =============================================
 Port                      Dir   Width  Use
 ========================  ====  =====  =============================================
@@ -359,6 +362,10 @@ With ``LANES`` = 16, every row of layers 1 and 2 is sent twice, with
 ``row_in_group`` 0 then 1, and lane ``j`` serves output ``16*group+j``;
 layer 1 takes 48 cycles, layer 2 64, and the offsets move to match.
 
+* A layer runs from its row with ``first`` to its row with ``last``. Any
+  other row of the layer may be left out, and its cycle left empty. The
+  tile then takes that input's weights as zero. The rows that are sent
+  keep their offsets.
 * A bias beat sets the bias register of the lanes that it names. The
   register is read at the first input of the lane's next layer. The strip
   sends a layer's biases only after the first row of the layer before it,
