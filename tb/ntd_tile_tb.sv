@@ -219,6 +219,55 @@ module ntd_tile_tb;
       return n;
     endfunction
 
+    // Each bias is chosen from the texel so that its accumulator ends within
+    // 32 of the target and no output saturates or is cut by ReLU. An error in
+    // any bit of any lane then changes the result.
+    function int centred_bias(longint products, longint target);
+      longint bias;
+      bias = (target - products + 32) >>> 6;
+      if (bias > 2047)
+        bias = 2047;
+      if (bias < -2048)
+        bias = -2048;
+      return int'(bias);
+    endfunction
+
+    function int exact_network(logic [191:0] vector, int shift, int gap_percent);
+      int n;
+      int activation [32];
+      int next [32];
+      longint products;
+      longint accumulator;
+      logic [255:0] row;
+      n = new_network();
+      set_shifts(n, shift, shift, shift);
+      for (int r = 0; r < 64; r++)
+        for (int b = 0; b < 32; b++)
+          set_weight(n, r, b, random_weight(128));
+
+      // rows left out, never a layer's first or last
+      for (int r = 1; r < 63; r++)
+        if (r != 23 && r != 24 && r != 55 && r != 56 && chance(gap_percent))
+          network_row[n][r] = '0;
+
+      for (int i = 0; i < 24; i++)
+        activation[i] = int'($signed(vector[8*i +: 8]));
+      for (int l = 1; l <= 3; l++) begin
+        for (int j = 0; j < (l == 3 ? 8 : 32); j++) begin
+          products = 0;
+          for (int i = 0; i < (l == 1 ? 24 : 32); i++) begin
+            row = network_row[n][network_row_number(l, i)];
+            products += longint'(signed_byte(row, l == 3 ? 8 * (i % 4) + j : j) * activation[i]);
+          end
+          set_bias(n, l, j, centred_bias(products, l == 3 ? 0 : longint'(64) << shift));
+          accumulator = products + 64 * longint'($signed(network_bias[n][32 * (l - 1) + j]));
+          next[j] = requantize(accumulator, shift, l != 3);
+        end
+        activation = next;
+      end
+      return n;
+    endfunction
+
     function logic [191:0] random_vector(int limit);
       logic [191:0] vector;
       for (int i = 0; i < 24; i++)
@@ -333,6 +382,7 @@ module ntd_tile_tb;
     int           wave_timing [WAVES];
     int           wave_open [WAVES];      // first cycle after a reset, or -1
     bit           wave_extra_beats [WAVES];
+    bit           wave_gaps [WAVES];      // zero rows inside a layer are left out
     int           wave_skip_percent [WAVES];
     int waves;
     int waves_dropped;  // planned waves whose first row falls in a reset
@@ -511,17 +561,24 @@ module ntd_tile_tb;
         end
 
         for (int i = 0; i < 24 && i < stop; i++)
-          put_row(start + i, 1, i, network_row[n][i], network_shift[n][0], i == 23);
+          if (!left_out(w, i, 23, network_row[n][i]))
+            put_row(start + i, 1, i, network_row[n][i], network_shift[n][0], i == 23);
         for (int i = 0; i < 32 && 28 + i < stop; i++)
-          put_row(start + 28 + i, 2, i, network_row[n][24 + i], network_shift[n][1], i == 31);
+          if (!left_out(w, i, 31, network_row[n][24 + i]))
+            put_row(start + 28 + i, 2, i, network_row[n][24 + i], network_shift[n][1], i == 31);
         for (int i = 0; i < 32 && 64 + i < stop; i++)
-          put_row(start + 64 + i, 3, i, network_row[n][56 + i / 4], network_shift[n][2], i == 31);
+          if (!left_out(w, i, 31, network_row[n][56 + i / 4]))
+            put_row(start + 64 + i, 3, i, network_row[n][56 + i / 4], network_shift[n][2], i == 31);
 
         if (stop > 27)
           plan_beats(w, 2, start + 1, start + 27, 8);
         if (stop > 63)
           plan_beats(w, 3, start + 29, start + 63, wave_extra_beats[w] ? 8 : 2);
       end
+    endfunction
+
+    function bit left_out(int w, int input_index, int last, logic [255:0] weights);
+      return wave_gaps[w] && input_index != 0 && input_index != last && weights == '0;
     endfunction
 
     function int add_wave(int start, int n, bit vector, int timing);
@@ -538,6 +595,7 @@ module ntd_tile_tb;
       wave_open[w] = -1;
       wave_extra_beats[w] = 1'b0;
       wave_skip_percent[w] = 0;
+      wave_gaps[w] = 1'b0;
       return w;
     endfunction
 
@@ -738,7 +796,7 @@ module ntd_tile_tb;
           waves_seen++;
           for (int l = 0; l < 3; l++)
             for (int i = 0; i < 32; i++)
-              model_rows[l][i] = 'x;
+              model_rows[l][i] = '0;
         end
         if (!model_active) begin
           if (!model_orphan)
@@ -1035,6 +1093,24 @@ module ntd_tile_tb;
       return n;
     endfunction
 
+    // Centred networks at shifts 0 and 1, with rows left out of the layers
+    // from the fifth wave on.
+    function void add_exact_waves(int start, int count);
+      int w;
+      logic [191:0] vector;
+      for (int k = 0; k < count; k++) begin
+        vector = random_vector(128);
+        w = add_wave(start, exact_network(vector, k % 3 == 2 ? 1 : 0, k < 4 ? 0 : 30), 1'b1,
+                     chance(50) ? SCATTERED : random_range(EARLY, LATE));
+        wave_data[w] = vector;
+        wave_gaps[w] = 1'b1;
+        wave_extra_beats[w] = chance(50);
+        start += SCHEDULE;
+        if (chance(25))
+          start += random_range(1, 20);
+      end
+    endfunction
+
     function void plan_shifts();
       int start;
       int w;
@@ -1079,6 +1155,7 @@ module ntd_tile_tb;
         n = random_network(128, 2048, 0, 31);
         w = add_wave(start + k * SCHEDULE, n, 1'b1, SCATTERED);
       end
+      add_exact_waves(start + 20 * SCHEDULE, 32);
       plan_waves();
       close_run(0, 0);
     endfunction
@@ -1119,9 +1196,26 @@ module ntd_tile_tb;
       close_run(30, 30);
     endfunction
 
+    // Resets of one cycle, the first at offset 94 of wave w and each later
+    // one a cycle later in its wave, so that they sweep the layer-3 read-out
+    // and the result. Two more fall inside layers 1 and 2.
+    function void add_short_resets(int w);
+      int cut;
+      int start;
+      for (int k = 0; k < 16; k++) begin
+        cut = k < 14 ? 94 + k : (k == 14 ? 10 : 45);
+        put_reset(wave_start[w] + cut, 1);
+        wave_stop[w] = cut < SCHEDULE ? cut : SCHEDULE;
+        start = wave_start[w] + cut + 12;
+        w = add_wave(start, random_network(128, 2048, 6, 9), 1'b1, k % 2 == 0 ? EARLY : SCATTERED);
+        wave_open[w] = start - 10;
+      end
+    endfunction
+
     // Resets cut waves at offsets 40, 80 and 50, and one falls two cycles
     // after the last row of a wave, so its result is lost. Before the second
     // and third the next wave's biases and vector have already been sent.
+    // The run ends with the resets of one cycle.
     function void plan_reset();
       int w;
       int release_cycle;
@@ -1160,6 +1254,8 @@ module ntd_tile_tb;
 
       w = add_wave(release_cycle + 9, random_network(128, 2048, 8, 10), 1'b1, EARLY);
       wave_open[w] = release_cycle + 1;
+      w = add_wave(wave_start[w] + SCHEDULE, random_network(128, 2048, 8, 10), 1'b1, SCATTERED);
+      add_short_resets(w);
       plan_waves();
       close_run(20, 20);
     endfunction
