@@ -205,7 +205,8 @@ order of their requests, each with its request's tag. ``res_valid`` stays
 high with the same data until the transfer. A lone texel issued into an
 idle block returns within 128 cycles when ``res_ready`` is high. Texels
 that arrive together wait for their wave to form and start, so the first
-of a burst of twelve into an idle block takes longer (about 164 cycles).
+of twelve texels of one set sent back to back into an idle block takes
+longer, at most 164 cycles.
 
 Ordering rules
 --------------
@@ -230,6 +231,8 @@ Latent load while an earlier load is   Held until the earlier load's last beat i
 armed                                  beats always belong to the oldest unfinished load.
 Latent load of grid ``g``              Held until every earlier texel has read the latent buffer.
                                        Seen by every later texel that reads ``g``, by no earlier one.
+                                       With no load armed, it is taken within 8 cycles of reaching
+                                       the port.
 Texel reading a grid under load        Held until the load's last beat is written. The fine grid is
                                        read by every texel, coarse region ``r`` by texels with
                                        ``region = r``. Texels of the other coarse region go on.
