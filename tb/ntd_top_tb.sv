@@ -59,6 +59,8 @@ module ntd_top_tb;
   localparam int ERROR_LIMIT = 30;
   localparam int INTERVAL_SKIP = 48;
   localparam int INTERVAL_WINDOW = 240;
+  localparam int LOAD_WAIT_LIMIT = 8;
+  localparam int BURST_LATENCY_LIMIT = 164;
 
   // CLOCK
   // Both halves are whole picoseconds and add up to the period.
@@ -109,6 +111,8 @@ module ntd_top_tb;
   bit waiting_first_ready = 0;
   bit first_ready_taken = 0;
   int stall_cycles = 0;
+  int load_wait = 0;
+  int load_wait_worst = 0;
   longint low_edge = 0;
   longint high_edge = 0;
   int late_requests = 0;
@@ -174,6 +178,7 @@ module ntd_top_tb;
     $display("%s: %0d results checked, %0d with unknown contents, %0d texels, %0d requests, %0d beats, %0d resets, %0d edges",
              test_name, results_checked, results_unknown, texels_accepted, requests_accepted, beats_accepted,
              reset_count, edge_now);
+    $display("%s: longest wait of a latent load with none armed %0d cycles", test_name, load_wait_worst);
     if (model_check_errors > 0)
       error_count += model_check_errors;
     if (error_count > 0) begin
@@ -263,6 +268,7 @@ module ntd_top_tb;
       fail("handshake output unknown after reset");
 
     if (reset_applied) begin
+      load_wait = 0;
       if (!in_reset) begin
         if (reset_count > 0)
           $display("reset: rst_n sampled low from edge %0d, applied at %0d, taken in between: %0d requests, %0d beats, %0d results",
@@ -352,6 +358,17 @@ module ntd_top_tb;
       if (reset_count > 1)
         $display("reset: rst_n sampled high from edge %0d, req_ready first high at %0d, earliest allowed %0d, request waiting %0d",
                  high_edge, e, high_edge + 5, req_valid);
+    end
+    // A load with none armed waits only for the texels ahead of it to read
+    // the latent buffer.
+    if (req_valid && req_data[1:0] == 2'(KIND_LOAD) && !req_transfer && !model.load_armed() && !waiting_first_ready) begin
+      load_wait++;
+      if (load_wait > load_wait_worst)
+        load_wait_worst = load_wait;
+      if (load_wait == LOAD_WAIT_LIMIT + 1)
+        fail($sformatf("latent load waited over %0d cycles with no load armed", LOAD_WAIT_LIMIT));
+    end else begin
+      load_wait = 0;
     end
     late_requests += int'(req_transfer);
     late_beats += int'(fill_transfer);

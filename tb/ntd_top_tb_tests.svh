@@ -320,20 +320,25 @@
     end
     $display("FIGURE latency_cycles %0d", worst);
 
-    // one full wave into an idle block
-    clear_records();
-    for (int i = 0; i < 12; i++)
-      send_texel(random_texel(0, 1'(rng.random_below(2))));
-    wait_drained();
-    worst = 0;
-    worst_slot = 0;
-    for (int i = 0; i < result_latencies.size(); i++)
-      if (result_latencies[i] > worst) begin
-        worst = result_latencies[i];
-        worst_slot = i;
-      end
-    $display("full wave: worst latency %0d cycles, texel %0d of 12 (first %0d, last %0d)", worst, worst_slot,
-             result_latencies[0], result_latencies[result_latencies.size() - 1]);
+    // full waves into an idle block, alternating sets
+    for (int burst = 0; burst < 4; burst++) begin
+      clear_records();
+      for (int i = 0; i < 12; i++)
+        send_texel(random_texel(1'(burst % 2), 1'(rng.random_below(2))));
+      wait_drained();
+      worst = 0;
+      worst_slot = 0;
+      for (int i = 0; i < result_latencies.size(); i++)
+        if (result_latencies[i] > worst) begin
+          worst = result_latencies[i];
+          worst_slot = i;
+        end
+      $display("full wave of set %0d: worst latency %0d cycles, texel %0d of 12 (first %0d, last %0d)", burst % 2, worst,
+               worst_slot, result_latencies[0], result_latencies[result_latencies.size() - 1]);
+      if (result_latencies[0] > BURST_LATENCY_LIMIT)
+        fail($sformatf("first texel of a burst took %0d cycles, above %0d", result_latencies[0], BURST_LATENCY_LIMIT));
+      wait_quiet(150 + 50 * burst);
+    end
   endtask
 
   // RELOAD
