@@ -515,6 +515,22 @@ tiles' internal insertion.
   on each tile hop rests on that match.
 * Skew is at most 120 ps and insertion delay at the registers at most
   640 ps, both measured flat.
+* Every pin of the tree, from ``clk`` through buffers, inverters and clock
+  gates to the clock pins of registers, SRAMs and tiles, stays within the
+  clock-path slew limit of the constraints, both levels flat.
+
+Skew is counted between the clock pins of registers and SRAMs, at either
+level, that share a data path. The late arrival at the launching pin is
+taken against the early arrival at the capturing pin, the common part of
+their tree is credited, and the clock uncertainty is left out. We also
+hold the spread of late arrivals, and of early ones, over the same pins
+to 120 ps.
+
+The clock pin of a clock gate is left out of the count. A gate sits ahead
+of the registers of its branch, so its clock arrives early by design. Its
+own check is the gating check on the enable path, which is timed against
+that early clock and covered by the slack check. Counted as a capturing
+register, the gate would only add the depth of its branch to the skew.
 
 Reset
 -----
@@ -752,8 +768,9 @@ Check                   What passes                                             
                         strip-to-tile paths, both levels flat, SS and FF, both
                         modes
 ``clock-check``         tile clock-pin spread 20 ps, skew 120 ps, insertion         ``ntd_top_clock_spread``,
-                        640 ps, flat, at SS, TT and FF                              ``ntd_top_skew``,
-                                                                                    ``ntd_top_insertion``
+                        640 ps, clock slew within the constraints' clock-path       ``ntd_top_skew``,
+                        limit at every pin of the tree, flat, at SS, TT and FF,     ``ntd_top_insertion``,
+                        both modes                                                  ``ntd_top_clock_slew``
 ``crossing-check``      every tile-to-tile net one straight M5 wire with no cell    ``ntd_top_crossing``
 ``utilization-check``   tile 61 to 71% and strip 55 to 65% of placed cells          ``ntd_tile_utilization``,
                                                                                     ``ntd_top_utilization``

@@ -13,6 +13,10 @@ INSERTION_PS = 640.0
 SPREAD_KEY = "ntd_top_clock_spread"
 SKEW_KEY = "ntd_top_skew"
 INSERTION_KEY = "ntd_top_insertion"
+SLEW_KEY = "ntd_top_clock_slew"
+
+SLEW_KINDS = ["port", "buffer", "inverter", "clock_gate", "register", "memory", "tile_clock"]
+PRINTED_SLEW_MISSES = 20
 
 
 def finite(text, where):
@@ -23,6 +27,49 @@ def finite(text, where):
     if not math.isfinite(value):
         raise ValueError(f"{where}: {text}")
     return value
+
+
+def read_skew(path):
+    """Reads the timer's setup and hold skew, each less its uncertainty, with its pins."""
+    with open(path) as handle:
+        text = handle.read()
+    skews = {}
+    pins = []
+    uncertainty = None
+    for line in text.splitlines():
+        words = line.split()
+        if len(words) >= 4 and words[1:3] in (["source", "latency"], ["target", "latency"]):
+            pins.append(words[3])
+        elif len(words) == 3 and words[1:] == ["clock", "uncertainty"]:
+            uncertainty = finite(words[0], path)
+        elif len(words) == 3 and words[1] in ("setup", "hold") and words[2] == "skew" and uncertainty is not None:
+            if len(pins) != 2:
+                raise ValueError(f"{path}: {words[1]} skew without its two pins")
+            skews[words[1]] = (finite(words[0], path) - uncertainty, pins[0], pins[1])
+            uncertainty = None
+            pins = []
+    for check in ("setup", "hold"):
+        if check not in skews:
+            raise ValueError(f"{path}: no {check} skew")
+    return skews
+
+
+def sdc_clock_slew_limit(path):
+    """The lowest set_max_transition -clock_path value in a constraints file."""
+    limits = []
+    with open(path) as handle:
+        text = handle.read().replace("\\\n", " ")
+    for number, line in enumerate(text.splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words or words[0] != "set_max_transition" or "-clock_path" not in words:
+            continue
+        values = [word for word in words[1:] if not word.startswith("-")]
+        if not values:
+            raise ValueError(f"{path}:{number}: set_max_transition without a value")
+        limits.append(finite(values[0], f"{path}:{number}"))
+    if not limits:
+        raise ValueError(f"{path}: no clock-path slew limit (set_max_transition -clock_path)")
+    return min(limits)
 
 
 def read_run(folder):
@@ -61,23 +108,46 @@ def read_run(folder):
         raise ValueError(f"{path}: no SRAM clock pin among the registers")
 
     # The timer's own skew between registers that share a path, without
-    # its uncertainty, for the record only.
-    path = os.path.join(folder, "clock_skew.txt")
+    # its uncertainty: with the clock gates taken as registers for the
+    # record, and between registers and SRAMs alone for the bar.
+    timer = read_skew(os.path.join(folder, "clock_skew.txt"))
+    pairs = read_skew(os.path.join(folder, "clock_skew_registers.txt"))
+
+    # Clock slew
+    for name in ["clock_nets_walked", "clock_nets_timer"]:
+        if name not in summary:
+            raise ValueError(f"{folder}/summary.txt: no {name}")
+    if summary["clock_nets_walked"] != summary["clock_nets_timer"]:
+        raise ValueError(f"{folder}: the walk from clk met {summary['clock_nets_walked']} clock nets, "
+                         f"the timer has {summary['clock_nets_timer']}")
+    slews = []
+    path = os.path.join(folder, "clock_slews.txt")
     with open(path) as handle:
-        text = handle.read()
-    timer = {}
-    uncertainty = None
-    for line in text.splitlines():
-        words = line.split()
-        if len(words) == 3 and words[1:] == ["clock", "uncertainty"]:
-            uncertainty = finite(words[0], path)
-        elif len(words) == 3 and words[1] in ("setup", "hold") and words[2] == "skew" and uncertainty is not None:
-            timer[words[1]] = finite(words[0], path) - uncertainty
-            uncertainty = None
-    for check in ("setup", "hold"):
-        if check not in timer:
-            raise ValueError(f"{path}: no {check} skew")
-    return summary, tiles, registers, timer
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            where = f"{path}:{number}"
+            if len(words) != 5:
+                raise ValueError(f"{where}: unread line")
+            kind, pin, cell, slew, limit = words
+            if kind == "other":
+                raise ValueError(f"{where}: the clock reaches {pin} ({cell}), which is no buffer, "
+                                 "inverter, clock gate or clock pin of a register")
+            if kind not in SLEW_KINDS:
+                raise ValueError(f"{where}: unread line")
+            if limit == "none":
+                raise ValueError(f"{where}: the timer checks no slew limit at {pin}")
+            slews.append((kind, pin, finite(slew, where), finite(limit, where)))
+    counts = {kind: 0 for kind in SLEW_KINDS}
+    for kind, _, _, _ in slews:
+        counts[kind] += 1
+    if counts["port"] != 1:
+        raise ValueError(f"{path}: {counts['port']} clock ports")
+    if counts["tile_clock"] != int(summary["tile_copies"]):
+        raise ValueError(f"{path}: {counts['tile_clock']} tile clock pins for {summary['tile_copies']} tile copies")
+    if counts["register"] + counts["memory"] != int(summary["registers"]):
+        raise ValueError(f"{path}: the walk reached {counts['register'] + counts['memory']} register clock pins, "
+                         f"the session found {summary['registers']}")
+    return summary, tiles, registers, timer, pairs, slews
 
 
 def spread(values):
@@ -85,13 +155,13 @@ def spread(values):
 
 
 # FIGURES
-# Skew is judged as the spread of clock arrival over every register clock
-# pin of both levels, SRAMs included, late and early arrivals apart. It
-# bounds the skew between any two registers that share a path. The
-# timer's pair skew and the latest late arrival against the earliest
-# early one are printed for the record: both count the 5% derates, and
-# the timer also takes clock gates as registers.
-def figures_of(tiles, registers, timer):
+# Skew is judged between registers and SRAMs that share a path, as the
+# timer counts it with the clock gates' own checks set aside, and as the
+# spread of late and of early arrival over every register and SRAM clock
+# pin of both levels. The timer's count with the clock gates and the
+# latest late arrival against the earliest early one, which credits no
+# common path and pairs registers that share none, are for the record.
+def figures_of(tiles, registers, timer, pairs):
     late = [late for _, late, _ in registers.values()]
     early = [early for _, _, early in registers.values()]
     tile_late = [late for pin, (_, late, _) in registers.items() if pin.startswith("u_tile_")]
@@ -103,8 +173,10 @@ def figures_of(tiles, registers, timer):
         "skew_early_ps": spread(early),
         "skew_tile_registers_late_ps": spread(tile_late) if tile_late else float("nan"),
         "skew_strip_registers_late_ps": spread(strip_late) if strip_late else float("nan"),
-        "skew_timer_setup_ps": timer["setup"],
-        "skew_timer_hold_ps": timer["hold"],
+        "skew_timer_setup_ps": timer["setup"][0],
+        "skew_timer_hold_ps": timer["hold"][0],
+        "skew_pairs_setup_ps": abs(pairs["setup"][0]),
+        "skew_pairs_hold_ps": abs(pairs["hold"][0]),
         "skew_bound_ps": max(late) - min(early),
         "insertion_max_ps": max(late),
         "insertion_min_ps": min(early),
@@ -116,12 +188,47 @@ def figures_of(tiles, registers, timer):
     for name in ["tile_clock_spread_late_ps", "tile_clock_spread_early_ps"]:
         if figures[name] > TILE_CLOCK_SPREAD_PS:
             misses.append((SPREAD_KEY, f"{name} {figures[name]:.2f} over {TILE_CLOCK_SPREAD_PS:.0f}"))
-    for name in ["skew_late_ps", "skew_early_ps"]:
+    for name in ["skew_late_ps", "skew_early_ps", "skew_pairs_setup_ps", "skew_pairs_hold_ps"]:
         if figures[name] > SKEW_PS:
             misses.append((SKEW_KEY, f"{name} {figures[name]:.2f} over {SKEW_PS:.0f}"))
     if figures["insertion_max_ps"] > INSERTION_PS:
         misses.append((INSERTION_KEY, f"insertion_max_ps {figures['insertion_max_ps']:.2f} over {INSERTION_PS:.0f}"))
     return figures, misses
+
+
+# Flat timing reads the top's constraints alone, so a pin inside a tile is
+# also held to the tile's own clock-path limit. A timer limit above the
+# top's means that the constraints did not reach the pin.
+def slew_figures(slews, top_limit, tile_limit):
+    tiles = tuple(pin.rsplit("/", 1)[0] + "/" for kind, pin, _, _ in slews if kind == "tile_clock")
+    over = []
+    worst = None
+    for _, pin, slew, limit in slews:
+        if limit > top_limit:
+            raise ValueError(f"the timer holds {pin} to {limit:.2f} ps, above the top constraints' "
+                             f"clock-path limit of {top_limit:.2f} ps")
+        bar = min(limit, tile_limit) if pin.startswith(tiles) else limit
+        if worst is None or bar - slew < worst[0]:
+            worst = (bar - slew, pin, slew, bar)
+        if slew > bar:
+            over.append((slew - bar, pin, slew, bar))
+    over.sort(reverse=True)
+
+    _, pin, slew, bar = worst
+    figures = {
+        "slew_pins": len(slews),
+        "slew_pins_over": len(over),
+        "slew_worst_ps": slew,
+        "slew_worst_limit_ps": bar,
+        "slew_worst_pin": pin,
+    }
+    misses = []
+    if over:
+        misses.append((SLEW_KEY, f"{len(over)} clock pins over their slew limit, worst {pin} {slew:.2f} over {bar:.2f}"))
+    lines = [f"  {pin} {slew:.2f} over {bar:.2f}" for _, pin, slew, bar in over[:PRINTED_SLEW_MISSES]]
+    if len(over) > PRINTED_SLEW_MISSES:
+        lines.append(f"  and {len(over) - PRINTED_SLEW_MISSES} more")
+    return figures, misses, lines
 
 
 def read_pending(path):
@@ -139,14 +246,26 @@ def read_pending(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Judge the clock's spread, skew and insertion delay, flat.")
+    parser = argparse.ArgumentParser(description="Judge the clock's spread, skew, insertion delay and slew, flat.")
     parser.add_argument("--pending", required=True, help="the pending list, one row a line: key, reason and figure")
+    parser.add_argument("--sdc", required=True, help="the top's constraints, with the clock-path slew limit")
+    parser.add_argument("--tile-sdc", required=True, help="the tile's constraints, with its clock-path slew limit")
     parser.add_argument("runs", nargs="+", help="a flat timing session's folder for each mode and corner")
     arguments = parser.parse_args()
 
     try:
         pending = read_pending(arguments.pending)
-        runs = [read_run(folder) for folder in arguments.runs]
+        top_limit = sdc_clock_slew_limit(arguments.sdc)
+        tile_limit = sdc_clock_slew_limit(arguments.tile_sdc)
+        results = []
+        for folder in arguments.runs:
+            summary, tiles, registers, timer, pairs, slews = read_run(folder)
+            figures, misses = figures_of(tiles, registers, timer, pairs)
+            slew, slew_misses, slew_lines = slew_figures(slews, top_limit, tile_limit)
+            figures.update(slew)
+            figures["skew_pairs_setup_pins"] = " ".join(pairs["setup"][1:])
+            figures["skew_pairs_hold_pins"] = " ".join(pairs["hold"][1:])
+            results.append((f"{summary['mode']}_{summary['corner']}", figures, misses + slew_misses, slew_lines))
     except (OSError, ValueError) as error:
         print(f"clocks: cannot judge: {error}")
         return 1
@@ -154,12 +273,11 @@ def main():
     failed = 0
     listed = 0
     faulted = set()
-    for summary, tiles, registers, timer in runs:
-        run = f"{summary['mode']}_{summary['corner']}"
-        figures, misses = figures_of(tiles, registers, timer)
+    for run, figures, misses, slew_lines in results:
         for name, value in figures.items():
-            text = str(value) if isinstance(value, int) else f"{value:.2f}"
-            print(f"clock_{run}_{name} {text}")
+            if isinstance(value, float):
+                value = f"{value:.2f}"
+            print(f"clock_{run}_{name} {value}")
         for key, figure in misses:
             faulted.add(key)
             if pending.get(key):
@@ -168,12 +286,14 @@ def main():
             else:
                 failed += 1
                 print(f"{key} {run}: {figure} FAIL")
+        for line in slew_lines:
+            print(line)
 
-    for key in [SPREAD_KEY, SKEW_KEY, INSERTION_KEY]:
+    for key in [SPREAD_KEY, SKEW_KEY, INSERTION_KEY, SLEW_KEY]:
         if key in pending and key not in faulted:
             print(f"{key}: listed in {arguments.pending} but nothing fails; remove the row")
 
-    names = ", ".join(f"{summary['mode']}_{summary['corner']}" for summary, _, _, _ in runs)
+    names = ", ".join(run for run, _, _, _ in results)
     if failed:
         print(f"clocks FAIL: {failed} misses not pending ({names})")
         return 1

@@ -225,6 +225,109 @@ dict set figures registers_any_edge [llength [all_registers -edge_triggered -clo
 report_clock_skew -setup -digits 2 > $reports/clock_skew.txt
 report_clock_skew -hold -digits 2 >> $reports/clock_skew.txt
 
+# CLOCK SLEW
+# The walk runs from the clk port through buffers, inverters and clock
+# gates to the register, SRAM and tile clock pins. The pins of each net,
+# with their slews and limits, come from the timer's own slew check on
+# that net, which sees through the tile boundary.
+proc net_slews {net} {
+    tee -quiet -variable report [list report_check_types -max_slew -verbose -net $net -max_count 1000000 -digits 2]
+    set rows {}
+    foreach {- name limit slew} [regexp -all -inline {Pin (\S+) [\^v]\s+max slew\s+(\S+)\s+slew\s+(\S+)} $report] {
+        dict set rows $name [list $slew $limit]
+    }
+    return $rows
+}
+
+proc pin_kind {pin} {
+    set cell [get_cells -of_objects $pin]
+    foreach kind {clock_gate buffer inverter} {
+        if {[get_property $cell is_$kind]} {
+            return $kind
+        }
+    }
+    if {[get_property $pin is_register_clock]} {
+        return [expr {[get_property $cell is_memory] ? "memory" : "register"}]
+    }
+    return other
+}
+
+set file [open $reports/clock_slews.txt w]
+set clock_port [get_ports clk]
+set drivers [list $clock_port]
+set walked {}
+while {[llength $drivers]} {
+    set drivers [lassign $drivers driver]
+    set driver_name [get_full_name $driver]
+    if {[dict exists $walked $driver_name]} {
+        continue
+    }
+    dict set walked $driver_name 1
+    set net [get_nets -of_objects $driver]
+    set rows [net_slews $net]
+
+    # Driver
+    if {$driver eq $clock_port} {
+        set kind port
+        set cell -
+    } else {
+        set kind [pin_kind $driver]
+        set cell [get_property [get_cells -of_objects $driver] ref_name]
+    }
+    if {[dict exists $rows $driver_name]} {
+        lassign [dict get $rows $driver_name] slew limit
+    } else {
+        set slew [get_property $driver slew_max]
+        set limit none
+    }
+    puts $file "$kind $driver_name $cell $slew $limit"
+
+    # Loads
+    set limits {}
+    dict for {name values} $rows {
+        lassign $values slew limit
+        lappend limits $limit
+        if {$name eq $driver_name} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            puts $file "other $name - $slew $limit"
+            continue
+        }
+        set kind [pin_kind $pin]
+        set cell [get_cells -of_objects $pin]
+        puts $file "$kind $name [get_property $cell ref_name] $slew $limit"
+        if {$kind in {buffer inverter clock_gate}} {
+            lappend drivers {*}[get_pins -of_objects $cell -filter "direction == output"]
+        }
+    }
+
+    # A tile clock pin is a module pin here, which the slew check passes
+    # over. It takes the timer's slew there and the lowest limit on its net.
+    set limit [expr {[llength $limits] ? [tcl::mathfunc::min {*}$limits] : "none"}]
+    foreach pin [get_pins -quiet -of_objects $net -filter "is_hierarchical == 1"] {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        puts $file "tile_clock [get_full_name $pin] $cell [format %.2f [get_property $pin slew_max]] $limit"
+    }
+}
+close $file
+dict set figures clock_nets_walked [dict size $walked]
+dict set figures clock_nets_timer [llength [sta::find_clk_nets [get_clocks clk]]]
+
+# Skew between registers and SRAMs alone. The clock gates' setup and hold
+# arcs are switched off for this last report only: a gate's clock pin is
+# taken early by design, ahead of its branch, and its enable path is held
+# by the slack figures above.
+set gates [get_cells -hierarchical -filter "is_clock_gate == 1" *]
+if {[llength $gates]} {
+    set_disable_timing -from CLK -to ENA $gates
+    set_disable_timing -from CLK -to SE $gates
+}
+report_clock_skew -setup -digits 2 > $reports/clock_skew_registers.txt
+report_clock_skew -hold -digits 2 >> $reports/clock_skew_registers.txt
+dict set figures clock_gates [llength $gates]
+
 # SUMMARY
 # Written last, so a session that stops leaves none.
 set file [open $reports/summary.txt.part w]
