@@ -48,7 +48,8 @@ flat-timing: $(FLAT_TIMING_RUNS:%=$(FLAT_DIR)/%/summary.txt)
 	$(PYTHON) scripts/check_flat.py --pending signoff/pending $^
 
 clock-check: $(FLAT_CLOCK_RUNS:%=$(FLAT_DIR)/%/summary.txt)
-	$(PYTHON) scripts/check_clocks.py --pending signoff/pending $(^D)
+	$(PYTHON) scripts/check_clocks.py --pending signoff/pending \
+	    --sdc constraints/ntd_top.sdc --tile-sdc constraints/ntd_tile.sdc $(^D)
 
 # NEGATIVE
 # Against an empty pending list, each of these must fail: a summary with
@@ -74,25 +75,48 @@ flat-timing-negative: $(FLAT_DIR)/func_ff/summary.txt
 	    echo "flat timing: the $$case case failed, as it must"; \
 	done
 
-# Against an empty pending list, each of these must fail: one tile clock
-# pin 25 ps late, one flop 130 ps late, every clock pin 230 ps late, and
-# a run without its tile clock pins.
+# Against an empty pending list, each of these must fail, and on its own
+# fault: one tile clock pin 25 ps late, one flop 130 ps late, every clock
+# pin 230 ps late, a run without its tile clock pins, one register clock
+# pin 50 ps over its slew limit, a top SDC without a clock-path slew
+# limit, and a walk of the clock tree that missed one register.
+CLOCK_NEGATIVES = spread skew insertion missing slew unlimited walk
+CLOCK_REPORTS = summary.txt clock_arrivals.txt clock_skew.txt clock_skew_registers.txt clock_slews.txt
+
 clock-check-negative: $(FLAT_DIR)/func_ss/summary.txt
-	@for case in spread skew insertion missing; do \
+	@for case in $(CLOCK_NEGATIVES); do \
 	    rm -rf $(FLAT_NEGATIVE)/$$case-clock; \
 	    mkdir -p $(FLAT_NEGATIVE)/$$case-clock; \
-	    cp $(<D)/summary.txt $(<D)/clock_skew.txt $(FLAT_NEGATIVE)/$$case-clock/; \
+	    cp $(addprefix $(<D)/,$(CLOCK_REPORTS)) constraints/ntd_top.sdc constraints/ntd_tile.sdc \
+	        $(FLAT_NEGATIVE)/$$case-clock/; \
 	done
 	@awk '!done && $$1 == "tile_clock" { $$4 += 25; $$5 += 25; done = 1 } { print }' \
 	    $(<D)/clock_arrivals.txt > $(FLAT_NEGATIVE)/spread-clock/clock_arrivals.txt
+	@echo "ntd_top_clock_spread func_ss: tile_clock_spread_late_ps" > $(FLAT_NEGATIVE)/spread-clock/expected
 	@awk '!done && $$1 == "register" && $$3 !~ /^fakeram/ { $$4 += 130; $$5 += 130; done = 1 } { print }' \
 	    $(<D)/clock_arrivals.txt > $(FLAT_NEGATIVE)/skew-clock/clock_arrivals.txt
+	@echo "ntd_top_skew func_ss: skew_late_ps" > $(FLAT_NEGATIVE)/skew-clock/expected
 	@awk '{ $$4 += 230; $$5 += 230; print }' \
 	    $(<D)/clock_arrivals.txt > $(FLAT_NEGATIVE)/insertion-clock/clock_arrivals.txt
+	@echo "ntd_top_insertion func_ss: insertion_max_ps" > $(FLAT_NEGATIVE)/insertion-clock/expected
 	@grep -v '^tile_clock' $(<D)/clock_arrivals.txt > $(FLAT_NEGATIVE)/missing-clock/clock_arrivals.txt
-	@for case in spread skew insertion missing; do \
-	    if $(PYTHON) scripts/check_clocks.py --pending /dev/null $(FLAT_NEGATIVE)/$$case-clock; then \
+	@echo "tile clock pins for" > $(FLAT_NEGATIVE)/missing-clock/expected
+	@awk -v expected=$(FLAT_NEGATIVE)/slew-clock/expected \
+	    '!done && $$1 == "register" { $$4 = $$5 + 50; done = 1; print "worst " $$2 " " > expected } { print }' \
+	    $(<D)/clock_slews.txt > $(FLAT_NEGATIVE)/slew-clock/clock_slews.txt
+	@sed '/^set_max_transition.*-clock_path/d' constraints/ntd_top.sdc > $(FLAT_NEGATIVE)/unlimited-clock/ntd_top.sdc
+	@echo "no clock-path slew limit" > $(FLAT_NEGATIVE)/unlimited-clock/expected
+	@awk '!done && $$1 == "register" { done = 1; next } { print }' \
+	    $(<D)/clock_slews.txt > $(FLAT_NEGATIVE)/walk-clock/clock_slews.txt
+	@echo "the walk reached" > $(FLAT_NEGATIVE)/walk-clock/expected
+	@for case in $(CLOCK_NEGATIVES); do \
+	    folder=$(FLAT_NEGATIVE)/$$case-clock; \
+	    if $(PYTHON) scripts/check_clocks.py --pending /dev/null --sdc $$folder/ntd_top.sdc \
+	        --tile-sdc $$folder/ntd_tile.sdc $$folder > $$folder/check.txt; then \
 	        echo "clocks: the $$case case passed"; exit 1; \
+	    fi; \
+	    if ! grep -qF -f $$folder/expected $$folder/check.txt; then \
+	        tail -3 $$folder/check.txt; echo "clocks: the $$case case failed on another fault"; exit 1; \
 	    fi; \
 	    echo "clocks: the $$case case failed, as it must"; \
 	done
