@@ -13,6 +13,7 @@ include tools/eqcheck.mk
 include tools/flat.mk
 include tools/reset.mk
 include tools/scan.mk
+include tools/handoff.mk
 include scripts/checks.mk
 
 .PHONY: help ci lock bench coverage mutants flow layout place early floorplan-check floorplan-check-negative equivalence own-checks signoff handoff clean FORCE
@@ -82,17 +83,10 @@ floorplan-check-negative: tile_place
 		$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode,
-# with the tile's pin order, for the shader-core integrator.
-handoff: layout
-	@for level in ntd_tile ntd_top; do \
-	    mkdir -p $(BUILD)/handoff/$$level; \
-	    cp $(BUILD)/$$level/6_final.gds $(BUILD)/$$level/6_final.v $(BUILD)/$$level/6_final.spef $(BUILD)/handoff/$$level/; \
-	    cp $(BUILD)/$$level/abstract/$$level.lef $(BUILD)/$$level/abstract/$${level}_*.lib $(BUILD)/handoff/$$level/; \
-	    cp constraints/$$level*.sdc $(BUILD)/handoff/$$level/; \
-	done
-	awk '/^PINS/,/^END PINS/' $(BUILD)/ntd_tile/6_final.def | grep -o '^ *- [^ ]*' | sed 's/^ *- //' > $(BUILD)/handoff/ntd_tile/pin_order.txt
-	@ls $(BUILD)/handoff/*
+# Both levels' views for the shader core's owner and the chip, built
+# under build/handoff from the final layouts. The LEF, Liberty and tile
+# pin order are copied into views/ to be committed.
+handoff: handoff-views
 
 # OWN CHECKS
 # What the sign-off command does not measure, each with a twin that must
