@@ -444,8 +444,8 @@ Layout
     +-----------+-----------+-----------+-----------+
     |   c0 r0   |   c1 r0   |   c2 r0   |   c3 r0   |
     +-----------+-----------+-----------+-----------+
-    |   collector,  | weight SRAMs, | latent SRAMs, |
-    |     reset     |  row register |     intake    |
+    | weight SRAMs, |   collector,  | latent SRAMs, |
+    |  row register |     reset     |     intake    |
     +-----------------------------------------------+
       res_*, clk, rst_n and scan pins on the south edge
 
@@ -639,9 +639,10 @@ Results             354 ps       709 less the 355 ps output delay, output
 SRAM read           one cycle    218 ps clock to output, 240 ps with the 10%
                                  derate of a typical-only view (est.), register
                                  beside the memory
-Row trunk           one cycle    about 160 um each way to the middle of the
-                                 outer column bases and 206 um to their far
-                                 pins, about 300 ps (est.)
+Row trunk           one cycle    from the weight SRAMs at the west end, 270
+                                 to 390 um to the column bases, 521 ps to
+                                 ``u_base3`` in top-route-4, every base taking
+                                 the row in the same cycle
 Tile hop            one cycle    register, pin, 8 um of M5, pin, register
 ==================  ===========  ==============================================
 
@@ -780,8 +781,8 @@ Check                   What passes                                             
 
 The floorplan check of utilization, keep-outs, pin sides, macro
 orientation, chains and routing layers runs in CI on the placed levels.
-The constraints set no limit on clock slew, so clock slew is not checked
-beyond the cells' own limits. Until a level passes, each miss stands in
+The constraints hold clock nets to 100 ps and data nets to 200 ps, and
+``clock-check`` reads the slew at every clock pin of both levels. Until a level passes, each miss stands in
 the pending list with its figure.
 
 RTL freeze
