@@ -293,9 +293,9 @@ pattern inverted. ``scan_en``
 must be 0 in functional use.
 
 The weight store's SRAM enable, write and address registers are on the
-chains, so scan shift writes arbitrary rows into every SRAM and changes
-the biases and shifts. After scan, the network and the latents must be
-loaded again before texels are sent.
+chains, so scan shift writes arbitrary rows into both weight SRAMs and changes
+the biases and shifts. After scan, the network must be loaded again
+before texels are sent.
 
 Tile ports
 ----------
