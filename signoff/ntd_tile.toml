@@ -29,3 +29,16 @@ input_ns = [0.010, 0.355]
 output_ns = [-0.025, 0.360]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Hand-off views, as make handoff writes them
+[[rebuilt]]
+committed = "views/ntd_tile.lef"
+built = "build/handoff/ntd_tile/ntd_tile.lef"
+
+[[rebuilt]]
+committed = "views/ntd_tile_*.lib"
+built = "build/handoff/ntd_tile/ntd_tile_*.lib"
+
+[[rebuilt]]
+committed = "views/ntd_tile_pins.txt"
+built = "build/handoff/ntd_tile/ntd_tile_pins.txt"
