@@ -1,7 +1,7 @@
 set corners {ss ff}
 source [file join [file dirname [info script]] libraries.tcl]
 set results $::env(RESULTS_DIR)
-read_db $results/5_route.odb
+read_db $results/5_eco.odb
 
 # SAVE
 # The routed database is the final one. Database, DEF and netlist are

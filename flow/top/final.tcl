@@ -1,5 +1,5 @@
 set results $::env(RESULTS_DIR)
-read_db $results/5_route.odb
+read_db $results/5_eco.odb
 set corners {ss ff}
 source [file join [file dirname [info script]] libraries.tcl]
 
