@@ -24,7 +24,7 @@ define tile_run
 	@$(1) > $(TILE_LOGS)/$(2).log 2>&1 || (tail -30 $(TILE_LOGS)/$(2).log; exit 1)
 endef
 
-.PHONY: tile_synth tile_floorplan tile_place tile_scan tile_cts tile_route tile_final tile_abstract FORCE
+.PHONY: tile_synth tile_floorplan tile_place tile_scan tile_cts tile_route tile_eco tile_final tile_abstract FORCE
 FORCE:
 
 tile_synth: $(TILE_DIR)/1_synth.v
@@ -33,6 +33,7 @@ tile_place: $(TILE_DIR)/3_place.odb $(TILE_DIR)/tile_place.png
 tile_scan: $(TILE_DIR)/3_scan.odb
 tile_cts: $(TILE_DIR)/4_cts.odb
 tile_route: $(TILE_DIR)/5_route.odb
+tile_eco: $(TILE_DIR)/5_eco.odb
 tile_final: $(TILE_DIR)/6_final.gds $(TILE_DIR)/tile_route.png
 tile_abstract: $(TILE_ABSTRACT)/ntd_tile.lef \
                $(TILE_ABSTRACT)/ntd_tile_ss.lib \
@@ -97,9 +98,27 @@ $(TILE_DIR)/5_route.odb: $(TILE_STAMPS)/route
 	$(call tile_run,$(TILE_PNR) flow/tile/route.tcl,5_route)
 	@cat $(TILE_DIR)/reports/5_route_summary.txt
 
+# ECO
+# Six router sessions of one corner each: timing at FF, repairs at SS, FF
+# and SS, and timing of the result at both corners. A session with
+# nothing to repair changes nothing.
+TILE_ECO = $(TILE_PNR) flow/tile/eco.tcl
+
+$(TILE_STAMPS)/eco: $(TILE_DIR)/5_route.odb FORCE
+	@scripts/content_stamp $@ $< $(TILE_DIR)/5_route.spef $(TILE_SDC) $(TILE_SETTINGS) flow/tile/eco.tcl
+
+$(TILE_DIR)/5_eco.odb: $(TILE_STAMPS)/eco
+	$(call tile_run,ECO_SESSION=1 $(TILE_ECO),5_eco_1)
+	$(call tile_run,ECO_SESSION=2 $(TILE_ECO),5_eco_2)
+	$(call tile_run,ECO_SESSION=3 $(TILE_ECO),5_eco_3)
+	$(call tile_run,ECO_SESSION=4 $(TILE_ECO),5_eco_4)
+	$(call tile_run,ECO_SESSION=5 $(TILE_ECO),5_eco_5)
+	$(call tile_run,ECO_SESSION=6 $(TILE_ECO),5_eco_6)
+	@sed -n '/^nothing was repaired\|^5_eco.odb holds/,$$p' $(TILE_DIR)/reports/5_eco.txt
+
 # FINAL
 # The final database is timed in each mode, one session a mode.
-$(TILE_STAMPS)/final: $(TILE_DIR)/5_route.odb FORCE
+$(TILE_STAMPS)/final: $(TILE_DIR)/5_eco.odb FORCE
 	@scripts/content_stamp $@ $< $(TILE_SDC) $(TILE_SETTINGS) flow/tile/final.tcl flow/tile/final_timing.tcl
 
 $(TILE_DIR)/6_final.odb: $(TILE_STAMPS)/final

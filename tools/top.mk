@@ -30,7 +30,7 @@ define top_run
 	@$(1) > $(TOP_LOGS)/$(2).log 2>&1 || (tail -30 $(TOP_LOGS)/$(2).log; exit 1)
 endef
 
-.PHONY: top_synth top_floorplan top_place top_cts top_route top_final top_abstract FORCE
+.PHONY: top_synth top_floorplan top_place top_cts top_route top_eco top_final top_abstract FORCE
 FORCE:
 
 top_synth: $(TOP_DIR)/1_synth.v
@@ -38,6 +38,7 @@ top_floorplan: $(TOP_DIR)/2_floorplan.odb
 top_place: $(TOP_DIR)/3_place.odb $(TOP_DIR)/top_place.png
 top_cts: $(TOP_DIR)/4_cts.odb
 top_route: $(TOP_DIR)/5_route.odb
+top_eco: $(TOP_DIR)/5_eco.odb
 top_final: $(TOP_DIR)/6_final.gds $(TOP_DIR)/top_route.png
 top_abstract: $(TOP_ABSTRACT)/ntd_top.lef \
               $(TOP_ABSTRACT)/ntd_top_ss.lib \
@@ -99,10 +100,29 @@ $(TOP_DIR)/5_route.odb: $(TOP_STAMPS)/route
 	$(call top_run,$(TOP_PNR) flow/top/route.tcl,5_route)
 	@cat $(TOP_REPORTS)/5_route_summary.txt
 
+# ECO
+# Six router sessions of one corner each: timing at FF, repairs at SS, FF
+# and SS, and timing of the result at both corners. A session with
+# nothing to repair changes nothing.
+TOP_ECO = $(TOP_PNR) flow/top/eco.tcl
+
+$(TOP_STAMPS)/eco: $(TOP_DIR)/5_route.odb FORCE
+	@scripts/content_stamp $@ $< $(TOP_DIR)/5_route.spef $(TOP_SDC) $(TOP_SETTINGS) flow/top/eco.tcl \
+	    $(TOP_TILE_VIEWS)/ntd_tile_ss.lib $(TOP_TILE_VIEWS)/ntd_tile_ff.lib
+
+$(TOP_DIR)/5_eco.odb: $(TOP_STAMPS)/eco
+	$(call top_run,ECO_SESSION=1 $(TOP_ECO),5_eco_1)
+	$(call top_run,ECO_SESSION=2 $(TOP_ECO),5_eco_2)
+	$(call top_run,ECO_SESSION=3 $(TOP_ECO),5_eco_3)
+	$(call top_run,ECO_SESSION=4 $(TOP_ECO),5_eco_4)
+	$(call top_run,ECO_SESSION=5 $(TOP_ECO),5_eco_5)
+	$(call top_run,ECO_SESSION=6 $(TOP_ECO),5_eco_6)
+	@sed -n '/^nothing was repaired\|^5_eco.odb holds/,$$p' $(TOP_REPORTS)/5_eco.txt
+
 # FINAL
 # The final database is timed in each mode, one session a mode. The GDS
 # takes the routed tile's layout.
-$(TOP_STAMPS)/final: $(TOP_DIR)/5_route.odb FORCE
+$(TOP_STAMPS)/final: $(TOP_DIR)/5_eco.odb FORCE
 	@scripts/content_stamp $@ $< $(TOP_SDC) $(TOP_SETTINGS) flow/top/final.tcl flow/top/final_timing.tcl
 
 $(TOP_DIR)/6_final.odb: $(TOP_STAMPS)/final
