@@ -475,6 +475,62 @@ Layout
 * Routing layers are M1 to M6 in the tile and M1 to M7 at the top. M8 and
   M9 carry power only.
 
+ECO stage
+^^^^^^^^^
+
+Each level goes through an ECO stage between routing and the final stage.
+It repairs what routing left on the extracted wires: setup, slew and load
+at SS, and hold at FF. Every router session loads one corner, because with
+both loaded the timer mixes their clock latencies. The routed database is
+timed at FF, repaired at SS, at FF and at SS again, and the result is timed
+at both corners. Both mode constraints are read in each session, and a
+repair starts when either mode misses. As at routing, ``scan_en`` is left
+free while repairing (at the top it is held at 0 for setup).
+
+* Only new and resized cells are legalized. All others are locked and go
+  back to where they stood.
+* Each net whose pins changed or moved loses its wires and is routed
+  again, incrementally. The top's tile hops are held as special wires
+  meanwhile and must come back as single straight M5 wires.
+* A session with nothing to repair changes nothing. When no session
+  repairs, ``5_eco.odb`` is a copy of ``5_route.odb``.
+* ``reports/5_eco.txt`` lists the cells added and resized, the nets routed
+  again, and the slack and limit violations before and after.
+
+We ran the stage on copies of the routed databases (run eco-h). The last
+two rows are made-up faults on tile copies: a hold margin of 10 ps, and
+every SLVT cell (596) swapped for its RVT twin.
+
+==================  ==============================  ==============================  =========================
+Copy                Before                          After                           Changes
+==================  ==============================  ==============================  =========================
+Tile                setup +23.5, hold +5.7          unchanged                       none
+Top                 setup +27.8, hold +5.5,         setup +26.9, hold +5.1,         209 cells added,
+                    151 slew violations             12 slew violations              196 resized
+Tile, hold margin   hold +5.7                       hold +14.1, setup +22.9         829 added, 114 resized
+Tile, SLVT to RVT   setup -150.7, 16 slew           setup +6.9, hold +4.1, no slew  1 added, 514 resized
+                    violations                      violation
+==================  ==============================  ==============================  =========================
+
+Setup and slew are read at SS and hold at FF, in ps, in functional mode.
+Shift mode gave the same hold figures. Some weaknesses are known:
+
+* The repair times its new nets without wire, so after extraction they
+  come out worse than it expected. The stage therefore aims 5 ps and 5%
+  past the bar, and still left 12 slew violations at the top (up to
+  253 ps against 200). They lie on the row and texel nets of the column
+  bases and the row r0 tiles, and on one clock trunk buffer (103 ps
+  against 100), which repair does not touch.
+* The router also changes nets that it was not asked to route. At the
+  top 5,865 untouched nets of 64,384 gained pin patches or were routed
+  anew, and in the tile copies about 20. The figures above are timed
+  after that.
+* Hold repair at FF does not see setup at SS. The second SS session
+  repairs what hold cells took, but a hold miss that this session causes
+  is only reported.
+* Violations left after the last session are reported and do not stop
+  the flow.
+
 Tile pins
 ~~~~~~~~~
 
