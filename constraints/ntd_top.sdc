@@ -70,7 +70,8 @@ set_output_delay {*}$outside -min 0.0 $scan_outputs
 # Setup on their paths, from the scan ports and between the tiles of a
 # chain across the block, is timed in shift mode alone; hold stays in
 # both modes. The tile's equivalence proof, run with scan_en held at 0,
-# shows that no tile register or output depends on scan_in.
+# shows that no tile register or output depends on scan_in. It runs as
+# make tile_equivalence.
 if {!$scan_enable} {
     set_false_path -setup -to [get_pins u_tile_*/scan_in*]
 }
