@@ -97,6 +97,8 @@ OWN_CHECKS := scan_flush reset-x flat-timing clock-check crossing-check \
 OWN_NEGATIVES := scan_flush_negative reset-x-negative flat-timing-negative \
 	clock-check-negative crossing-check-negative utilization-check-negative \
 	cells-check-negative
+OWN_CHECKS += liberty-check lef-check pin-order-check
+OWN_NEGATIVES += liberty-check-negative lef-check-negative pin-order-check-negative
 
 own-checks: layout
 	@failed=""; for check in $(OWN_CHECKS) $(OWN_NEGATIVES); do \
