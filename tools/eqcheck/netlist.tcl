@@ -49,7 +49,7 @@ proc segment_start {net} {
             set inverted 0
         } elseif {[regexp {^(BUF|HB)} $master]} {
             set net [[$inst findITerm A] getNet]
-        } elseif {[string match INV* $master]} {
+        } elseif {[regexp {^(INV|CKINV)} $master]} {
             set net [[$inst findITerm A] getNet]
             set inverted [expr {!$inverted}]
         } else {
