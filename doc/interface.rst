@@ -292,10 +292,10 @@ flip-flops have an inverting output, so a chain of odd length returns its
 pattern inverted. ``scan_en``
 must be 0 in functional use.
 
-The weight store's SRAM enable, write and address registers are on the
-chains, so scan shift writes arbitrary rows into both weight SRAMs and changes
-the biases and shifts. After scan, the network must be loaded again
-before texels are sent.
+The SRAM enable, write and address registers of the weight store and
+the latent buffer are on the chains, so scan shift writes arbitrary rows
+into every SRAM and changes the biases and shifts. After scan, the
+network and the latents must be loaded again before texels are sent.
 
 Tile ports
 ----------
