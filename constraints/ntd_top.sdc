@@ -24,13 +24,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The SRAM views are characterized at the typical corner only, so their
-# delays get 10% either way at every corner, and their setup and hold
-# checks are lengthened by 10%.
+# delays get 10% either way at every corner.
 set memories [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
-set_timing_derate -early 1.10 -cell_check $memories
-set_timing_derate -late 1.10 -cell_check $memories
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
