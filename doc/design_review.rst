@@ -185,9 +185,10 @@ the row says otherwise.
        row must give the west-end trunk. The trunk nets have not been held
        to the 200 ps data slew limit that the constraints set after
        top-route-4.
-     - Row trunk section of the final timing report of top-route-4. Open
-       for the plan's budget row and for the trunk's slew on the next
-       routed top.
+     - Row trunk section of the final timing report of top-route-4. The
+       plan's budget row now gives the west-end trunk. The ECO stage of
+       top-route-7 left no net over the 200 ps data limit at SS, and the
+       electrical check of top-signoff-2 judges it.
    * - F3
      - The SRAM views are typical only. The constraints derate the SRAMs'
        cell delays by 10% but not their timing checks, so the 50 ps setup
@@ -198,13 +199,16 @@ the row says otherwise.
        clocks at placement the address and write data pins of set 1 were
        3.0 ps short, as the pending list records.
      - Low
-     - None yet. A 10% margin on the 50 ps check takes 5 ps, which the
-       routed top still meets. The check should be derated with the
-       delays (a cell check derate on the memories), or the figures marked
-       as resting on the typical check.
-     - Open. The figures come from a timing session on the routed
-       database of top-route-4, reading paths into and out of the SRAM
-       pins at SS and FF.
+     - A check derate of 10% on the memories in the constraints (commit
+       3924b3f) added 294 hold buffers beside the latent SRAMs, and the
+       top's route then ended with 1,640 violations (top-route-6). It was
+       taken back. The margin is measured instead: with the derate added
+       in a timing session on top-route-7, the closest SRAM hold is +9.9 ps
+       at FF (``u_latent_buf.u_fine0`` write data bit 9, +14.9 ps without
+       it) and the closest SRAM setup +82.8 ps at SS.
+     - Open as an estimate. The SRAM figures rest on the typical check,
+       and the derated figures come from that one session, not from
+       sign-off.
    * - F4
      - In the static drop map of top-route-4 (worst 2.33% at tile c0 r3,
        as in top-signoff-1), the strip's worst point is at (89.0, 33.8) um,
@@ -223,8 +227,9 @@ the row says otherwise.
        Note that the sign-off's instance power lists each SRAM at 3.9 to
        4.0 mW, above the 2.0 and 2.5 mW of the plan's load table. Which
        figure the drop map used was not determined.
-     - Open. The top IR-drop check on a routed top with the new grid,
-       with the strip's worst point reported beside the tiles'.
+     - Closed by top-ir-1 on the new grid: the strip's worst point is now
+       8.3 mV on VDD (at ``u_latent_buf.u_fine3``) and 8.1 mV on VSS,
+       below the tiles' 9.9 mV, and the block reads 1.41% and 1.42%.
    * - F5
      - The scan chains run through the weight store, and its memory
        enable, write and address registers are scan flip-flops that reach
@@ -239,8 +244,10 @@ the row says otherwise.
      - The interface specification must state that weights, biases, shifts
        and latents are undefined after scan shift and must be loaded again.
        No change to the design.
-     - Open (interface specification). The scan flush on top-route-4 shows
-       the chains themselves.
+     - Closed. The interface specification's Scan section says that scan
+       shift overwrites the SRAMs, biases and shifts, and that the network
+       and latents must be loaded again. The scan flush shows the chains
+       themselves.
    * - F6
      - The weight SRAMs fill the strip's height (46.8 of 47.52 um), so every
        wire from the row register's gap going east crosses the set 1 SRAM
@@ -268,7 +275,7 @@ the row says otherwise.
        pins leave under the c0 to c1 channel, east of the pair.
      - Low
      - The plan's sketch must show the west-end pair.
-     - Open (plan)
+     - Closed. The sketch in the plan's Layout section shows it.
 
 Checked and sound
 -----------------
