@@ -26,6 +26,12 @@ tile-signoff-2  33bc181    sign-off    +29.1    0       +5.1   0         0      
 tile-signoff-3  caeb146    sign-off    +29.1    0       +5.1   0         0      3,305       ``ntd_tile_signoff_1.rst``
 top-signoff-1   caeb146    sign-off    +46.4    0       +3.2   0         0      9,346       ``ntd_top_signoff_1.rst``
 top-record-1    38067de    record      +46.4    0       +3.2   0         n/a    9,346       ``ntd_top_signoff_1.rst``
+tile-route-2    a4d9b5f    route       +16.5    0       +7.1   0         0      3,401       ``ntd_tile_signoff_1.rst``
+top-route-5     7603908    route       +22.7    0       +5.9   0         0      9,670       ``top_route_closure.rst``
+top-ir-1        7603908    drop        n/a      n/a     n/a    n/a       n/a    n/a         ``top_ir_grid.rst``
+top-route-6     3924b3f    route       n/a      n/a     n/a    0         1,640  n/a         ``top_route_closure.rst``
+tile-signoff-4  4461400    sign-off    +20.0    0       +4.0   0         0      3,401       ``ntd_tile_signoff_1.rst``
+top-route-7     4461400    ECO         +29.5    0       +5.9   0         0      9,670       ``top_route_closure.rst``
 ==============  =========  ==========  =======  ======  =====  ========  =====  ==========  ===========================
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each

@@ -96,3 +96,27 @@ A third whole run (``tile-signoff-3``, at caeb146) followed the change
 that arms the tile's result collision assertion only after a first
 reset. The netlists were byte-identical to those before, and the run
 passed with the same figures (27 checks passed).
+
+A fourth whole run (``tile-signoff-4``, at 4461400) followed the
+constraints' new design rules (clock nets 100 ps, data nets 200 ps,
+fanout 64), under which synthesis gave 17,486 cells and the layout
+3,400.9 um2 of cells (``tile-route-2``, 70.8% routed). The ECO stage
+found nothing to repair. The run passed 28 checks with the die area
+goal of 4,936.3 um2 (4,936.2 um2) and recorded its figures.
+
+==========================  ==============  ==============
+Figure                      tile-signoff-3  tile-signoff-4
+==========================  ==============  ==============
+Setup WNS, SS               +29.1 ps        +20.0 ps
+Hold WNS, FF                +5.1 ps         +4.0 ps
+Cell area                   3,304.5 um2     3,400.9 um2
+Power                       14.1 mW         14.7 mW
+Static drop                 0.42%           0.47% (3.3 mV)
+Clock skew, SS              n/a             14.4 ps
+Worst clock slew            n/a             31.2 ps
+==========================  ==============  ==============
+
+The drc check read 36 of the die's 50 windows. An earlier whole run on
+the same database (started while the GDS was still being streamed) and
+a first drc run with ``--seed 2`` failed on a GDS that did not yet match
+the database. Both are superseded.

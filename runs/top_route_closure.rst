@@ -56,3 +56,41 @@ violations. A rerun of it with the new loop was stopped during its first
 call, when the keep-outs were tried instead. The router's estimate for
 ``top-route-4`` had 4.5% of the die over what detailed routing can fill,
 at most 122%.
+
+Grid change, design rules and the ECO stage
+-------------------------------------------
+
+The top was rebuilt three times after the first pass. ``top-route-5``
+(7603908) carried the new design rules in the constraints (100 ps on
+clock nets, 200 ps on data nets, fanout 64), the tile rebuilt under
+them, the denser M7 grid of ``top_ir_grid.rst`` and the trunk split into
+two buffers. It routed with no violation in one call, so the denser M7
+costs the signal route nothing. ``top-route-6`` (3924b3f) added a 10%
+lengthening of the SRAMs' setup and hold checks. The tree stage then
+added 294 more hold buffers, and the first detailed call ended with 112
+violations, the second with 1,640, nearly all in x 260 to 340 um and
+y 40 to 60 um, at the top edge of the latent SRAMs' pin sides. The
+change was taken back (4461400) and the margin is measured on the routed
+top instead (review row F3). ``top-route-7`` (4461400) adds the ECO
+stage to ``top-route-5``'s route.
+
+======================================  ==============  ==============  ==============
+Figure                                  top-route-5     top-route-6     top-route-7
+======================================  ==============  ==============  ==============
+Hold buffers after the tree             470             764             470
+Violations left after first call        0               112             0
+Violations left after second call       n/a             1,640           n/a
+Setup WNS after routing, SS             +22.7 ps        n/a             +22.7 ps
+Hold WNS after routing, FF              +5.9 ps         n/a             +5.9 ps
+Data nets over 200 ps at SS             6               n/a             0 after ECO
+Setup WNS after ECO, SS                 n/a             n/a             +29.5 ps
+Cells                                   59,109          n/a             59,120
+======================================  ==============  ==============  ==============
+
+The slew figures come from the ECO stage's first sessions (slew counted
+by the timer on the routed and extracted top in both modes). The ECO
+stage of ``top-route-7`` added 10 buffers and resized 9 cells, which
+brought the 6 data nets over 200 ps under it and setup from +22.7 to
++29.5 ps, and rerouted 48 nets with no router violation. Hold stayed at
++5.9 ps in both modes. The router's checker keeps its one marker at the
+notch's corner, as in ``top-route-4``.
