@@ -75,10 +75,72 @@ foreach mode {shift func} {
     set before($mode) [measure input $mode]
 }
 
+# DEAD BUFFER TREES
+# Placement's setup repair can leave a tree of buffers and inverters whose
+# root input has lost its net: top-route-7 kept 356 such cells under 13
+# undriven roots, none of which reached a register, gate or port. Those
+# trees are removed at the first repair at SS. A tree that reaches any
+# other load is left in place and stops the stage.
+proc dead_trees {} {
+    set block [ord::get_db_block]
+    set is_buffer {^(BUF|INV|HB|CKINV)}
+    set dead {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        set input [$inst findITerm A]
+        if {![regexp $is_buffer $master] || $input eq "NULL"} {
+            continue
+        }
+        set net [$input getNet]
+        if {$net ne "NULL"} {
+            set driven [llength [$net getBTerms]]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driven 1
+                }
+            }
+            if {$driven} {
+                continue
+            }
+        }
+        set todo [list $inst]
+        while {[llength $todo]} {
+            set cell [lindex $todo 0]
+            set todo [lrange $todo 1 end]
+            if {$cell in $dead} {
+                continue
+            }
+            lappend dead $cell
+            set output [[$cell findITerm Y] getNet]
+            if {$output eq "NULL"} {
+                continue
+            }
+            if {[llength [$output getBTerms]]} {
+                error "eco: the undriven tree of [$inst getName] reaches a port"
+            }
+            foreach iterm [$output getITerms] {
+                set load [$iterm getInst]
+                if {$load eq $cell} {
+                    continue
+                }
+                if {![regexp $is_buffer [[$load getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} {
+                    error "eco: the undriven tree of [$inst getName] reaches [$load getName]"
+                }
+                lappend todo $load
+            }
+        }
+    }
+    return $dead
+}
+set dead [dead_trees]
+
 # WHAT TO REPAIR
 # Setup, slew and capacitance are repaired at SS and hold at FF, each when
 # either mode misses.
 set repairs {}
+if {[llength $dead] && $session == 2} {
+    lappend repairs dead
+}
 foreach mode {func shift} {
     if {$corner eq "ss"} {
         if {[dict get $before($mode) setup_wns] < $setup_margin} {
@@ -208,6 +270,24 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+if {"dead" in $repairs} {
+    set nets {}
+    foreach inst $dead {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                lappend nets [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+    foreach net [lsort -unique $nets] {
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+            odb::dbNet_destroy $net
+        }
+    }
+    note "  removed [llength $dead] cells of undriven buffer trees"
+}
+
 # As at routing, scan_en is free for the design rules and hold, and held
 # at 0 for setup.
 set_routing_layers -signal M2-M7 -clock M4-M7
