@@ -101,8 +101,8 @@ $(TOP_DIR)/5_route.odb: $(TOP_STAMPS)/route
 	@cat $(TOP_REPORTS)/5_route_summary.txt
 
 # ECO
-# Six router sessions of one corner each: timing at FF, repairs at SS, FF
-# and SS, and timing of the result at both corners. A session with
+# Seven router sessions of one corner each: timing at FF, repairs at SS,
+# FF, SS and SS, and timing of the result at both corners. A session with
 # nothing to repair changes nothing.
 TOP_ECO = $(TOP_PNR) flow/top/eco.tcl
 
@@ -117,6 +117,7 @@ $(TOP_DIR)/5_eco.odb: $(TOP_STAMPS)/eco
 	$(call top_run,ECO_SESSION=4 $(TOP_ECO),5_eco_4)
 	$(call top_run,ECO_SESSION=5 $(TOP_ECO),5_eco_5)
 	$(call top_run,ECO_SESSION=6 $(TOP_ECO),5_eco_6)
+	$(call top_run,ECO_SESSION=7 $(TOP_ECO),5_eco_7)
 	@sed -n '/^nothing was repaired\|^5_eco.odb holds/,$$p' $(TOP_REPORTS)/5_eco.txt
 
 # FINAL
