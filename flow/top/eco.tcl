@@ -5,13 +5,15 @@ set session $::env(ECO_SESSION)
 # SESSIONS
 # Each session loads a single corner, because with two the timer mixes
 # their clock latencies. The routed database is timed at FF, repaired at
-# SS (setup, slew, capacitance), at FF (hold) and at SS again for what the
-# hold cells took, and the result is timed at both corners. Repairs write
+# SS (setup, slew, capacitance), at FF (hold) and twice at SS again, for
+# what the hold cells took and for nets that came out of their first
+# route over the slew limit, and the result is timed at both corners. Repairs write
 # 5_eco_work, which the last session renames to 5_eco.
 set sessions {
     {check ff}
     {repair ss}
     {repair ff}
+    {repair ss}
     {repair ss}
     {check ff}
     {check ss}
@@ -28,7 +30,7 @@ if {$session == 1} {
 set input [expr {[file exists $work.odb] ? $work : "$results/5_route"}]
 
 # Slack below these margins (ps) is repaired; sign-off's own bar is 0. The
-# repair aims 5 ps further, and 5% inside the slew and load limits,
+# repair aims 5 ps further, and 10% inside the slew and load limits,
 # because the new wires, once routed and extracted, took up to 4 ps of
 # what it had gained on the old ones and left slews just over the limit.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
@@ -186,7 +188,7 @@ proc finish {} {
             continue
         }
         set when [expr {$session <= 2 ? "before" : "after"}]
-        if {$session == 3 || $session == 4} {
+        if {$session >= 3 && $session <= [llength $::sessions] - 2} {
             continue
         }
         dict for {name value} $values {
@@ -294,7 +296,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 if {"limits" in $repairs} {
-    repair_design -slew_margin 5 -cap_margin 5
+    repair_design -slew_margin 10 -cap_margin 10
 }
 set_case_analysis 0 [get_ports scan_en]
 # Buffers for the limits can cost setup, which is repaired after them at
