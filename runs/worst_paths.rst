@@ -118,3 +118,129 @@ setup budget of 333 ps from pin to register.
 The worst shift hold path into a scan input runs from ``scan_in[0]``
 through its port buffer and ``hold3968`` to ``u_io.row_out_weights[27]``,
 with +4.7 ps. Its data path takes 35.3 ps, 1.9 ps of it in wires (5.3%).
+
+Top
+---
+
+Figures are from ``top-signoff-2`` (commit c69b159), whose verdict was
+FAIL on one DRC marker (rule V0.M1.AUX.3 at (204.85, 6.34)) while its
+slack check passed. The top times each
+tile by its SS or FF Liberty view from the hand-off, so its paths stop at
+the tile pins. The stage detail comes from sessions on the run's exported
+layout and parasitics with the same views.
+
+Setup at SS
+~~~~~~~~~~~
+
+In func the worst path runs in the result collector, from
+``u_result.out_sequence[4]`` to ``u_result.current_select[0]``, with
++40.4 ps of slack. It reads the location table at the next sequence
+number, decodes the one-hot select and passes it through the
+``deliver`` choice into ``current_select``. A separate group holds the
+reset input's path (``rst_n`` to ``u_reset.u_sync.stage1``), bounded by
+a 709 ps maximum delay, with +652.2 ps.
+
+::
+
+    0.9839   data arrival time
+    1.0243   data required time
+    0.0404   slack (MET)
+
+.. table:: Top, func, SS, ``out_sequence[4]`` to ``current_select[0]/D``
+
+   ======================================  =========  =======  =======  =======
+   Instance                                Cell       Arc      Cell ps  Wire ps
+   ======================================  =========  =======  =======  =======
+   ``u_result.out_sequence[4]$_DFFE_PP_``  SDFHx2_SL  CLK->QN  75.0     1.3
+   ``_059479_``                            INVx2_SL   A->Y     28.2     0.4
+   ``_059559_``                            OR3x2_SL   A->Y     42.1     0.6
+   ``_059564_``                            OR2x2_SL   B->Y     45.9     2.2
+   ``rebuffer7072``                        BUFx2_SL   A->Y     40.8     2.3
+   ``_060050_``                            OA22x2_R   B1->Y    42.5     0.1
+   ``_060051_``                            OA331x1_R  C1->Y    49.9     0.2
+   ``_060055_``                            AND5x1_R   C->Y     74.9     0.4
+   ``_060056_``                            NAND2x1_L  B->Y     11.2     0.0
+   ``_060057_``                            AO32x1_L   B1->Y    56.5     2.1
+   ``_060058_``                            INVx1_L    A->Y     25.1     0.1
+   ``_060059_``                            AND2x2_L   A->Y     32.5     0.1
+   ``_060060_``                            NAND2x1_R  A->Y     29.6     0.2
+   ``_060061_``                            OAI22x1_R  B2->Y    34.5     0.2
+   Total                                                       588.6    10.3
+   ======================================  =========  =======  =======  =======
+
+The data path takes 598.9 ps, of which the wires take 10.3 ps (1.7%).
+The sequence bit and its decode drive fanouts of 9 to 14 through the
+first five stages, and the rest is the table and the select. The clock
+adds to the
+logic: the launching register's leaf (``clkbuf_leaf_44``) delivers the
+edge at 385.0 ps and the capturing one's (``clkbuf_leaf_121``) at
+330.4 ps, on two branches of the west strip tree that part after
+``clkbuf_0_clock_strip_west_net``. The common path gives back 34.4 ps of
+the 54.6 ps.
+
+Next we would try keeping the table's entries for the current and the
+next sequence number in registers, since ``out_sequence`` moves by one
+and only on a delivery. Short of an RTL change, SLVT variants of the
+five RVT cells (OA22x2, OA331x1, AND5x1, NAND2x1, OAI22x1, 231.4 ps
+together) and a common branch for the two leaves would add margin. None
+of these has been run.
+
+In shift the worst setup path is the reset input's, with +652.2 ps, the
+same as in func, because every clocked path has the 10 ns period. Its
+data path is the port and its input buffer (27.1 ps, 0.1 ps of wire).
+The worst clocked path runs from ``scan_in[11]`` to the scan input
+``scan_in[3]`` of ``u_tile_c2_r1``, with +5,213.5 ps after the 4,000 ps
+input delay. It crosses the die through ten buffers, most of them from
+the repair of slew and load:
+
+.. table:: Top, shift, SS, ``scan_in[11]`` to ``u_tile_c2_r1/scan_in[3]``
+
+   ==================  =======  ======  =======  =======
+   Instance            Cell     Arc     Cell ps  Wire ps
+   ==================  =======  ======  =======  =======
+   ``scan_in[11]``     port     driver  1.6      0.0
+   ``rebuffer9273``    BUFx2_R  A->Y    58.8     6.0
+   ``load_slew12465``  BUFx3_R  A->Y    70.8     13.3
+   ``rebuffer1879``    INVx2_R  A->Y    48.6     4.6
+   ``rebuffer1878``    INVx1_R  A->Y    24.6     0.1
+   ``rebuffer9400``    BUFx2_R  A->Y    31.5     0.1
+   ``rebuffer1881``    BUFx2_R  A->Y    54.0     5.3
+   ``load_slew14338``  BUFx4_R  A->Y    83.2     19.5
+   ``load_slew13619``  BUFx2_R  A->Y    75.9     5.3
+   ``load_slew14346``  BUFx3_R  A->Y    60.4     8.3
+   ``load_slew13620``  BUFx3_R  A->Y    50.7     5.5
+   Total                                560.1    67.8
+   ==================  =======  ======  =======  =======
+
+This path takes 627.8 ps with a wire share of 10.8%, the largest of the
+records here, and is limited only by the length of the route. It needs
+nothing at the shift period.
+
+Hold at FF
+~~~~~~~~~~
+
+Both modes have the same worst hold path, from the input port
+``req_data[82]`` to ``u_intake.look[82]``, with +1.8 ps.
+
+.. table:: Top, func and shift, FF, ``req_data[82]`` to ``u_intake.look[82]/D``
+
+   =================  =======  ======  =======  =======
+   Instance           Cell     Arc     Cell ps  Wire ps
+   =================  =======  ======  =======  =======
+   ``req_data[82]``   port     driver  0.7      0.0
+   ``input11891``     BUFx4_R  A->Y    18.8     2.2
+   ``rebuffer18402``  INVx1_R  A->Y    10.4     0.7
+   ``rebuffer18403``  INVx1_R  A->Y    10.7     1.3
+   Total                               40.6     4.3
+   =================  =======  ======  =======  =======
+
+The data path takes 44.9 ps, 4.3 ps of it in wires (9.5%). The request
+inputs have a minimum input delay of 0 from the mean clock arrival, here
+the clock pin of ``u_weight_store.bias[0][27][6]`` at 214.2 ps. The
+register ``u_intake.look[82]`` receives the edge 29.6 ps later
+(243.8 ps) from ``clkbuf_leaf_81`` of the east strip tree, and the check
+adds 8.0 ps of uncertainty and a 5.5 ps hold time. The inverter pair is
+the repair's hold delay (21.1 ps). Its late leaf limits the path. The
+same endpoint has +212.0 ps of setup slack at SS, so next we would add a
+delay cell behind ``input11891``, or raise the hold margin of the ECO
+stage's FF repair for the request inputs. This has not been run.
