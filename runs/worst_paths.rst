@@ -3,12 +3,13 @@ Worst paths
 
 We recorded the worst setup path at SS and the worst hold path at FF in
 each mode (func, shift) for the tile, the top and flat timing across the
-hierarchy. Each slack comes from the named run's own reports. Those
-reports give a cell's delay together with the wire that feeds it, so the
-stage delays and the wire share come from short timing sessions of our
-own on that run's inputs: its layout, its extracted SPEF, its libraries
-and the committed constraints, with the input pins reported. Every
-session gave its run's slack again to the report's last digit.
+hierarchy. Each slack comes from the named run's own reports, except
+that flat timing had no run yet (see below). Those reports give a
+cell's delay together with the wire that feeds it, so the stage delays
+and the wire share come from short timing sessions of our own on that
+run's inputs: its layout, its extracted SPEF, its libraries and the
+committed constraints, with the input pins reported. Every session gave
+its run's slack again to the report's last digit.
 
 The wire share is the sum of the net delays, from each driver to the next
 input pin, over the data path delay from the launching clock pin (or the
@@ -244,3 +245,126 @@ the repair's hold delay (21.1 ps). Its late leaf limits the path. The
 same endpoint has +212.0 ps of setup slack at SS, so next we would add a
 delay cell behind ``input11891``, or raise the hold margin of the ECO
 stage's FF repair for the request inputs. This has not been run.
+
+Flat timing
+-----------
+
+``flat-3`` had not been run when this record was written. We ran the
+session of ``make flat-timing`` ourselves (``paths-flat-1``) on the same
+netlists and SPEF as the two sign-offs above, with the router's timer on
+two threads, and reported the input pins as well. Its figures stand
+until ``flat-3`` is run.
+
+Setup at SS
+~~~~~~~~~~~
+
+In func the worst path fails by 7.7 ps (total -13.6 ps, all on port
+paths). It runs from the input ``res_ready`` to
+``u_result.res_data[21]``, a path with +42.4 ps at ``top-signoff-2``.
+
+::
+
+    998.4482   data arrival time
+    990.7064   data required time
+     -7.7404   slack (VIOLATED)
+
+.. table:: Flat, func, SS, ``res_ready`` to ``u_result.res_data[21]/D``
+
+   ==============  =========  ======  =======  =======
+   Instance        Cell       Arc     Cell ps  Wire ps
+   ==============  =========  ======  =======  =======
+   ``res_ready``   port       driver  1.3      0.0
+   ``input11907``  BUFx4_R    A->Y    41.9     0.1
+   ``hold20941``   BUFx2_R    A->Y    33.0     0.1
+   ``_058100_``    INVx2_SL   A->Y    7.9      0.1
+   ``_058101_``    AND2x6_SL  B->Y    30.3     1.3
+   ``_058121_``    INVx4_SL   A->Y    29.2     2.5
+   ``_058582_``    AO332x1_R  A1->Y   75.6     0.0
+   Total                              219.1    4.3
+   ==============  =========  ======  =======  =======
+
+The data path takes 223.3 ps after the 355 ps input delay, 4.3 ps of it
+in wires (1.9%). The difference from the top's figure lies mostly in the
+port's reference. The input delay counts from the mean clock arrival,
+which flat timing takes over the tiles' registers as well. Its reference
+is a tile register (``u_tile_c2_r1/g_lane[9].u_lane.weight_q[3]``) at
+420.1 ps, where the top's is a strip register at 386.2 ps, so the input
+arrives 33.9 ps later. The data path is also 9.2 ps longer than at the
+sign-off (214.1 ps) and the capture clock 7.7 ps earlier. On the path
+itself, a hold buffer (``hold20941``) costs 33.0 ps and ``res_ready``
+reaches 42 loads through ``_058121_``.
+
+Next we would settle which mean the result port's budget counts from,
+since the interface is timed at the top's pins and the tiles' registers
+never meet that port. If the flat reference stands, the hold buffer can
+go where hold allows (port hold is +23.5 ps at FF in this session) and
+the enable's 42 loads can be split. None of these has been run.
+
+In shift the worst setup path is the reset input's, with +652.3 ps
+(27.4 ps of data path, 0.1 ps of wire).
+
+Hold at FF
+~~~~~~~~~~
+
+Both modes have the same worst hold path, from the strip register
+``u_base2.tile_row_bias[46]`` into tile c2 r0, to
+``u_tile_c2_r0/u_io.row_out_bias[46]``, with +4.0 ps.
+
+.. table:: Flat, func and shift, FF, ``u_base2.tile_row_bias[46]`` to ``u_tile_c2_r0/u_io.row_out_bias[46]/D``
+
+   =====================================  ========  =======  =======  =======
+   Instance                               Cell      Arc      Cell ps  Wire ps
+   =====================================  ========  =======  =======  =======
+   ``u_base2.tile_row_bias[46]$_DFF_P_``  SDFHx1_R  CLK->QN  39.0     0.1
+   ``_056240_``                           INVx1_R   A->Y     7.5      0.2
+   ``u_tile_c2_r0/input1629``             BUFx2_R   A->Y     12.9     0.1
+   ``u_tile_c2_r0/hold3232``              BUFx2_R   A->Y     11.4     0.0
+   ``u_tile_c2_r0/hold3233``              BUFx2_R   A->Y     11.7     0.1
+   Total                                                     82.5     0.4
+   =====================================  ========  =======  =======  =======
+
+The data path takes 82.9 ps with 0.4 ps of wire (0.5%). The strip
+register receives the edge at 201.1 ps and the tile register at 279.3 ps,
+at the end of the tile's own tree of seven buffer levels. Of these 78.2 ps the
+common path gives back 15.3 ps, and the check adds 8.0 ps of uncertainty
+and an 8.0 ps hold time. The tile's clock insertion limits the path. The
+two hold buffers already sit behind the tile's input pin, as the plan
+asks, so a third one there would be tried next, against the tile's
+333 ps setup budget from pin to register. This has not been run.
+
+Summary
+-------
+
+=======  =====  ======  ================================================  ===========  ==========
+Level    Mode   Check   Worst path                                        Slack ps     Wire share
+=======  =====  ======  ================================================  ===========  ==========
+tile     func   setup   ``g_lane[1]`` ``first_q`` to ``u_act.shadow``     +20.0        0.7%
+tile     shift  setup   the same                                          +9,311.0     0.7%
+tile     both   hold    ``row_in_shift[1]`` to ``u_io.row_shift[1]``      +4.0         25.2%
+top      func   setup   ``out_sequence[4]`` to ``current_select[0]``      +40.4        1.7%
+top      shift  setup   ``rst_n`` to ``u_reset.u_sync.stage1``            +652.2       0.2%
+top      both   hold    ``req_data[82]`` to ``u_intake.look[82]``         +1.8         9.5%
+flat     func   setup   ``res_ready`` to ``u_result.res_data[21]``        -7.7         1.9%
+flat     shift  setup   ``rst_n`` to ``u_reset.u_sync.stage1``            +652.3       0.4%
+flat     both   hold    ``u_base2.tile_row_bias[46]`` into tile c2 r0     +4.0         0.5%
+=======  =====  ======  ================================================  ===========  ==========
+
+Wire is a small part of every worst setup path. Logic depth and clock
+arrival limit them, and on the hold paths the capturing register's late
+leaf does.
+
+Not checked
+-----------
+
+* None of the next steps above has been run.
+* Paths through the SRAMs are estimates at the top, since their views
+  are typical only.
+* The router's timer and the sign-off's timer differ. On the tile's
+  inputs the router's timer gave +19.8 ps where the sign-off gives
+  +20.0 ps, and 5.2 ps more on the arc of one AO33x2 (``_21287_``), so
+  the tile and top sessions used the sign-off's timer. The flat figures
+  come from the router's timer, as ``make flat-timing`` runs it, and
+  differ from the sign-off's by a few ps for that reason.
+* Only the worst path of each check was split into stages. The next
+  four setup paths at the top all run from ``res_ready`` into
+  ``u_result``, within 3.0 ps of the worst.
