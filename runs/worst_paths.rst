@@ -113,8 +113,9 @@ arrival, here the clock pin of ``g_lane[5].u_lane.product_sum[10]`` at
 and the check adds 8.0 ps of uncertainty and a 2.4 ps hold time. The late
 leaf of ``u_io`` is what limits the path. Next we would put a hold buffer
 behind the input pin, where the plan wants hold buffers, or move the
-``u_io`` input registers to an earlier leaf. Either must keep the hop's
-setup budget of 333 ps from pin to register.
+``u_io`` input registers to an earlier leaf. The same endpoint has
++190.2 ps of setup slack at SS, so the buffer fits. Neither has been
+run.
 
 The worst shift hold path into a scan input runs from ``scan_in[0]``
 through its port buffer and ``hold3968`` to ``u_io.row_out_weights[27]``,
@@ -125,10 +126,10 @@ Top
 
 Figures are from ``top-signoff-2`` (commit c69b159), whose verdict was
 FAIL on one DRC marker (rule V0.M1.AUX.3 at (204.85, 6.34)) while its
-slack check passed. The top times each
-tile by its SS or FF Liberty view from the hand-off, so its paths stop at
-the tile pins. The stage detail comes from sessions on the run's exported
-layout and parasitics with the same views.
+slack check passed. The top times each tile by its SS or FF Liberty view
+from the hand-off, so its paths stop at the tile pins. The stage detail
+comes from sessions on the run's exported layout and parasitics with the
+same views.
 
 Setup at SS
 ~~~~~~~~~~~
