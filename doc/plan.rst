@@ -735,8 +735,9 @@ workload          sustained texels of one set with a random network and
                   latents, prints ``FIGURE texel_interval_cycles`` and gives
                   the activity for power
 latency           lone texels into an idle block, prints
-                  ``FIGURE latency_cycles`` and reports the worst slot of a
-                  full wave
+                  ``FIGURE latency_cycles``, and four bursts of twelve texels
+                  of one set into an idle block, whose first result must
+                  come within 164 cycles
 reload            a network loaded into the other set while texels run, texels
                   between quarter beats of one row, a single-quarter update,
                   bias and shift writes between texels
@@ -753,12 +754,19 @@ shifts            shifts 0, 23 and 31, saturation both ways, ReLU, bias extremes
 random            a random mix of every packet kind with random handshake timing
 ================  ==============================================================
 
+Every run also checks that a latent load with none armed waits at most 8
+cycles at the port.
+
 The tile has its own testbench, which plays the strip's part. Its runs
 cover back-to-back waves whose layers have different biases, an idle
 start, a wave in which the tile gets no vector, result traffic from the
 north, the pass-through of every bus, shift and saturation extremes,
 reset in mid-wave, and rows offered through a reset and in its release
-cycle (``reset_rows``).
+cycle (``reset_rows``). The ``shifts`` run ends with 32 waves whose biases
+centre every accumulator, at shifts 0 and 1, so that an error in any bit of
+any lane changes the result. From the fifth of them on, rows are left out
+of each layer. The ``reset`` run ends with sixteen resets of one cycle,
+swept across the layer-3 read-out and the result.
 
 Mutants run in CI once both benches pass, and coverage from RTL freeze
 on.
@@ -769,41 +777,114 @@ routing.
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-Both benches pass the mutant bars (tile 28 of 30 and 18 of 20, top 26 of
-30 and 18 of 20). Each survivor of the last draws was run beside the
-unchanged RTL under the benches and under random resets, and no test at
-the ports can catch it within the interface as specified:
+We ran the mutant check of both levels at seeds 1, 2 and 3 before and
+after the testbench changes above. Every draw passes both bars before and
+after:
 
-===================================================  ==================================================
-Mutant                                               Why no run catches it
-===================================================  ==================================================
-tile: accumulate clock gate test enable stuck at 1   power only
-tile: lanes 8 and up not gated in layer 3            power only, since layer 3 never reads them
-tile: bit 23 of lane 16's accumulate operand         each accumulate adds 2^23, and lane 16 accumulates
-inverted                                             24 and 32 times, so the error cancels modulo 2^24;
-                                                     only a layer shorter than the schedule shows it
-tile: ``row_valid`` copy not cleared by reset        it differs only in the cycle after reset, when the
-                                                     flags it would act on were cleared by the same
-                                                     reset; the ``reset_rows`` run drives this case
-top: c2 r1 result valid stuck high into c2 r0        an idle bus carries slot 0, which belongs to
-                                                     column 0, so column 2 ignores it
-top: an accumulate clock gate enable stuck at 1      power only
-top: bias set select toggling between preloads       repeats a preload of the same set, so a wave may
-                                                     start a few cycles late (first texel of a burst
-                                                     170 cycles, not 164) but never with the wrong set
-top: weight memory enable during reset               the extra read is overwritten before any use
-top: a tile's ``active`` flag set by reset           the first row after a tile reset is always a
-                                                     wave's first row, which clears it; the tile run
-                                                     ``reset_rows`` catches the tile's own version
-top: preload hint loading while idle                 the hint is read only after the idle cycle that
-                                                     loads it
-===================================================  ==================================================
+=============  ==================  ==================  ==================  ==================
+Level, seed    All, before         All, after          Control, before     Control, after
+=============  ==================  ==================  ==================  ==================
+tile, 1        28 of 30            29 of 30            20 of 20            20 of 20
+tile, 2        28 of 30            30 of 30            18 of 20            19 of 20
+tile, 3        28 of 30            30 of 30            18 of 20            18 of 20
+top, 1         30 of 30            30 of 30            16 of 20            17 of 20
+top, 2         28 of 30            28 of 30            19 of 20            19 of 20
+top, 3         28 of 30            28 of 30            16 of 20            16 of 20
+=============  ==================  ==================  ==================  ==================
 
-Two of these would be caught if the interface bound them more tightly:
-a latency bound of 164 cycles on the first texel of a burst, and a layer
-defined by its first and last flags rather than the fixed schedule. Other
-draws (``--seed 2`` and ``3``) leave further tile survivors that have not
-been analysed.
+The runs are ``signoff run signoff/ntd_<level>.toml --only mutants --seed N
+-j 4``, with output in ``build/mutants_h`` (before) and
+``build/mutants_h/after``. The testbench check (``--only
+lock,design,bench``) passes at both levels with the changes in place, and
+the top's runs take 9.7 s together.
+
+These survivors are now caught. Each was simulated again under the
+changed testbenches, and the sign-off run after the change confirms it.
+
+=====================================================  =====================================
+Mutant                                                 Caught by
+=====================================================  =====================================
+tile 1 #30: bit 0 of shadow entry 29 stuck at 1        ``shifts``, centred networks
+tile 2 #8: requantizer ``stage_valid`` set by reset    ``reset``, one-cycle resets
+tile 2 #9: a carry of lane 13's product tree lost      ``shifts``, centred networks
+tile 2 #99: accumulate enable without ``sum_work``     ``shifts``, rows left out
+tile 3 #10: bit 1 of lane 10's accumulator inverted    ``shifts``, centred networks
+tile 3 #15: bit 0 of lane 16's product inverted        ``shifts``, centred networks
+top 1 #96: intake load hold test inverted              load wait bound, ``random +seed=1``
+=====================================================  =====================================
+
+Survivors of the earlier draw were run again under the new testbenches
+from that draw's netlists. The accumulate clock gate test enable stuck at
+1 (tile) and bit 23 of lane 16's accumulate operand (tile) are caught by
+``shifts`` because of the rows left out. The bias set select toggling
+between preloads (top) is caught by ``latency``, since its first texel of a
+burst misses 164 cycles. The others of that draw still survive, for the
+reasons below.
+
+The survivors that remain are listed here with the reason that no run
+catches them. The testbench may not look inside the design, and the
+mutated design is flattened, so a clock gate's enable cannot be checked
+against its unit's idle state there. We tried to prove the tile's
+survivors equal to the RTL with the equivalence checker, from reset with
+registers free (``tools/mutants/prove.sh``). The unchanged RTL passes
+against the synthesized tile, and a caught mutant fails. Each power-only
+mutant, however, was found to differ at the ports (tile 3 #107 at frame
+966). The search is free to break the tile schedule, and we have not read
+the traces, so none is proved equal and none is shown to differ within the
+interface.
+
+=====================================================  ==================================================
+Mutant                                                 Why no run catches it
+=====================================================  ==================================================
+tile 1 #26: ``operand_layer3`` stuck at 0              power only: lanes 8 and up are clocked through
+                                                       layer 3, which never reads them
+tile 2 #93: ``!operand_layer3`` stuck at 1             power only: operand registers of lanes 8 and up
+                                                       load in layer 3 and are reloaded before use
+tile 3 #107: operand enable of lanes 16 to 23 stuck    power only: the operand registers load every
+at 1                                                   cycle, and each value used is loaded by its row
+tile 3 #97: ``row_group`` left out of ``wave_start``   ``row_in_group`` is 0 with 32 lanes; the proof
+                                                       with it held at 0 had no answer within 900 s
+tile (earlier draw): ``row_valid`` copy not cleared    the row it lets through meets ``pending`` and
+by reset                                               ``active`` already cleared
+tile (earlier draw): ``!sum_layer3`` stuck at 1        power only, as tile 1 #26
+top 1 #101 and 2 #104: result ``done`` set by other    column 0 results of a wave reach the collector
+results of the column                                  before delivery comes to the slot, so the data is
+                                                       always written in time
+top 1 #102: c3 r0 ``tex_out_valid`` stuck at 1         c3 r1 takes stray vectors, but its result carries
+                                                       a slot of column 0 and the collector ignores it;
+                                                       the tile testbench checks ``tex_out_valid`` in
+                                                       every cycle
+top 1 #103: c1 r2 ``!sum_layer3`` stuck at 1           power only
+top 2 #4: c0 r1 forwards a taken vector with hops 3    no tile above c0 r1 is three hops away
+top 2 #11: dispatch ``assign_valid`` set by reset      the stray entry of the order table is overwritten
+                                                       when that texel number is dispatched, before any
+                                                       result can use it
+top 3 #24: ``location_valid`` not cleared on delivery  the stale entry is rewritten at dispatch before
+                                                       delivery reaches that number again
+top 3 #26: ``location_valid`` clear two entries off    the cleared entry would be in use only with 63
+                                                       texels outstanding; queues and wave buffers hold
+                                                       at most 60 after the intake (est.)
+top 3 #90: wave queue read pointer wraps to 2          only the head key of the next texel is wrong,
+                                                       which may change the set of the next wave but not
+                                                       any result or its order
+top 3 #91: c1 r1 works on a first row without vector   power only: one multiply, overwritten by the
+                                                       next wave's first row
+top 3 #101: c0 r0 ``pending`` stuck at 1               slot 0 is in every wave, so c0 r0 always has a
+                                                       vector
+top 3 #108: preload hint never set while idle          not analysed; every run passes with it, so at
+                                                       most the wave start may move within the bounds
+top (earlier draw): preload hint loading while idle    the hint is read only after the idle cycle that
+                                                       loads it
+top (earlier draw): c2 r1 result valid stuck high      an idle bus carries slot 0, which belongs to
+into c2 r0                                             column 0, so column 2 ignores it
+top (earlier draw): accumulate clock gate enable       power only
+stuck at 1
+top (earlier draw): weight memory enable during        the extra read is overwritten before any use
+reset
+top (earlier draw): a tile's ``active`` flag set by    the first row after a tile reset is always a
+reset                                                  wave's first row, which clears it; the tile run
+                                                       ``reset_rows`` catches the tile's own version
+=====================================================  ==================================================
 
 Sign-off
 ~~~~~~~~
