@@ -33,7 +33,7 @@ top-route-6     3924b3f    route       n/a      n/a     n/a    0         1,640  
 tile-signoff-4  4461400    sign-off    +20.0    0       +4.0   0         0      3,401       ``ntd_tile_signoff_1.rst``
 top-route-7     4461400    ECO         +29.5    0       +5.9   0         0      9,670       ``top_route_closure.rst``
 top-signoff-2   c69b159    sign-off    +40.4    0       +1.8   n/a       1      9,662       ``worst_paths.rst``
-paths-flat-1    953c9ec    flat        -7.7     -13.6   +4.0   n/a       n/a    n/a         ``worst_paths.rst``
+flat-3          433bf78    flat        -7.7     -13.6   +4.0   n/a       n/a    n/a         ``worst_paths.rst``
 ==============  =========  ==========  =======  ======  =====  ========  =====  ==========  ===========================
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each

@@ -3,9 +3,8 @@ Worst paths
 
 We recorded the worst setup path at SS and the worst hold path at FF in
 each mode (func, shift) for the tile, the top and flat timing across the
-hierarchy. Each slack comes from the named run's own reports, except
-that flat timing had no run yet (see below). Those reports give a
-cell's delay together with the wire that feeds it, so the stage delays
+hierarchy. Each slack comes from the named run's own reports. Those
+reports give a cell's delay together with the wire that feeds it, so the stage delays
 and the wire share come from short timing sessions of our own on that
 run's inputs: its layout, its extracted SPEF, its libraries and the
 committed constraints, with the input pins reported. Every session gave
@@ -250,18 +249,20 @@ stage's FF repair for the request inputs. This has not been run.
 Flat timing
 -----------
 
-``flat-3`` had not been run when this record was written. We ran the
-session of ``make flat-timing`` ourselves (``paths-flat-1``) on the same
-netlists and SPEF as the two sign-offs above, with the router's timer on
-two threads, and reported the input pins as well. Its figures stand
-until ``flat-3`` is run.
+Figures are from ``flat-3`` (commit 433bf78), on the same netlists and
+SPEF as the two sign-offs above. The stage detail comes from the same
+session script run again with the input pins reported
+(``paths-flat-1``), whose summaries match those of ``flat-3`` figure for
+figure.
 
 Setup at SS
 ~~~~~~~~~~~
 
-In func the worst path fails by 7.7 ps (total -13.6 ps, all on port
-paths). It runs from the input ``res_ready`` to
-``u_result.res_data[21]``, a path with +42.4 ps at ``top-signoff-2``.
+In func the worst path fails by 7.7 ps. It runs from the input
+``res_ready`` to ``u_result.res_data[21]``, a path with +42.4 ps at
+``top-signoff-2``. The report lists two more from ``res_ready``, to
+``res_data[39]`` (-2.8 ps) and ``res_data[55]`` (-1.5 ps), and the total
+is -13.6 ps, all of it on port paths.
 
 ::
 
@@ -298,7 +299,7 @@ reaches 42 loads through ``_058121_``.
 Next we would settle which mean the result port's budget counts from,
 since the interface is timed at the top's pins and the tiles' registers
 never meet that port. If the flat reference stands, the hold buffer can
-go where hold allows (port hold is +23.5 ps at FF in this session) and
+go where hold allows (port hold is +23.5 ps at FF) and
 the enable's 42 loads can be split. None of these has been run.
 
 In shift the worst setup path is the reset input's, with +652.3 ps
