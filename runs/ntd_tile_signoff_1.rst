@@ -120,3 +120,9 @@ The drc check read 36 of the die's 50 windows. An earlier whole run on
 the same database (started while the GDS was still being streamed) and
 a first drc run with ``--seed 2`` failed on a GDS that did not yet match
 the database. Both are superseded.
+
+The drc check was run again on the same layout with ``--seed 2``, ``3``
+and ``4`` (``tile-drc-2..4``), each on 36 of the 50 windows, with no
+judged marker (17,248, 17,345 and 17,645 markers in the rules that stock
+blocks break too). The check does not report which windows it drew, so
+how many of the 50 the four draws covered together is not known.

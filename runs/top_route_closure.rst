@@ -94,3 +94,14 @@ brought the 6 data nets over 200 ps under it and setup from +22.7 to
 +29.5 ps, and rerouted 48 nets with no router violation. Hold stayed at
 +5.9 ps in both modes. The router's checker keeps its one marker at the
 notch's corner, as in ``top-route-4``.
+
+The first whole top sign-off on ``top-route-7`` was stopped after its
+structure check failed: 13 buffers had no net on their input. They were
+the roots of dead buffer trees (356 cells) that placement's setup repair
+had left, none of which reached a register, gate or port. The ECO stage
+now removes such trees, and repairs twice at SS with a 10% aim inside
+the slew and load limits, since with the trees gone one buffer input
+still read 206 ps after the first aim of 5%. ``top-route-8`` (c69b159)
+is that stage on the same route: 356 cells removed, 18 added, 20
+resized, setup +29.7 ps at SS, hold +5.9 ps at FF, no net over its slew
+limit and no router violation. ``top-signoff-2`` read this layout.

@@ -12,46 +12,48 @@ and closed for hold at FF.
 
 ![Routed top level: twelve tiles in four columns, the notch to the northeast, SRAMs in the south strip](doc/images/ntd_top_route.png)
 
-**Status: not signed off.** The tile passes the whole sign-off (`SIGNOFF
-PASS`, run tile-signoff-3). The top routes to GDS from the committed
-scripts with no router violation (top-route-4), and its whole sign-off
-(top-signoff-1) passes 28 checks, timing, LVS, DRC, gate-level
-simulation and mutants among them. It misses the static IR drop limit
-(2.33% on VDD and 2.11% on VSS against 2%, worst at the tiles of column
-c0), which stands in `signoff/pending`, and its record check failed
-because the top had no recorded figures yet; those were then recorded.
-The project's own checks (scan shift through all 16 chains, four-state
-reset runs, flat timing, clock figures, straight crossings, utilization,
-SLVT share and hold-buffer area) all pass on that layout. The RTL is
-frozen at commit 3b807b7, with one later change to an assertion (see
-`doc/plan.rst`, section RTL freeze, with the block outline derived from
-the required utilizations).
+**Status: not signed off.** The tile passes its whole sign-off
+(`SIGNOFF PASS`, tile-signoff-4 at 4461400). The top is rebuilt from the
+committed scripts through routing, the ECO stage and GDS (top-route-8),
+and its whole sign-off (top-signoff-2, layout at c69b159) passes 28
+checks, the static drop, timing at SS and FF in both modes, LVS, gate-level
+simulation, mutants and the die area goal among them. It fails on one
+DRC marker (`V0.M1.AUX.3`, a router patch on an M1 pin in the strip),
+which stands in `signoff/pending` with its cause. Flat timing misses by
+7.7 ps on the `res_ready` input, whose port budget flat timing counts
+from a later reference than the top does; that also stands in
+`signoff/pending`. The other own checks pass. The RTL is frozen at
+commit 3b807b7, with one later change to an assertion (see
+`doc/plan.rst`, section RTL freeze).
 
 ## Targets and results
 
-Each figure names its run (`runs/README.rst`). Flat figures come from
-`make own-checks` on the layout of top-route-4 (commit 6739c1b), which
-top-signoff-1 signed.
+Each figure names its run (`runs/README.rst`). Flat and clock figures
+come from `make own-checks` on the layout of top-route-8 (flat-3), the
+layout that top-signoff-2 read.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, functional mode, SS | 709 ps | tile +29.1 ps; top +46.4 ps (both sign-off); flat +23.5 ps | tile-signoff-3; top-signoff-1; top-route-4 |
-| Hold at FF | 0 ps slack | tile +5.1 ps; top +3.2 ps (both sign-off); flat +6.1 ps | tile-signoff-3; top-signoff-1; top-route-4 |
-| Tile-to-tile hops, flat | setup and hold met | setup +267.9 ps at SS, hold +63.0 ps at FF | top-route-4 |
-| Straight crossings | every hop one straight M5 wire | 4,776 of 4,776 | top-route-4 |
+| Setup, functional mode, SS | 709 ps | tile +20.0 ps; top +40.4 ps (both sign-off); flat -7.7 ps on `res_ready` (pending), register paths +50.3 ps | tile-signoff-4; top-signoff-2; flat-3 |
+| Hold at FF | 0 ps slack | tile +4.0 ps; top +1.8 ps (both sign-off); flat +4.0 ps | tile-signoff-4; top-signoff-2; flat-3 |
+| Tile-to-tile hops, flat | setup and hold met | setup +263.1 ps at SS, hold +57.5 ps at FF | flat-3 |
+| Straight crossings | every hop one straight M5 wire | 4,776 of 4,776 | top-route-8 |
 | Texel interval, sustained | at most 8 cycles | 8 (one set and alternating sets) | top bench |
 | Texel latency, lone texel, idle block | at most 128 cycles | 120 | top bench |
-| Tile utilization | 66% | 65.8% placed, 68.8% routed | tile-signoff-3 |
-| Strip utilization | 60% | 62.1% placed, 64.0% routed | top-route-4 |
-| SLVT share | at most 25% of cells | tile 2.9%; top 4.9% | tile-signoff-3; top-route-4 |
-| Hold buffers | under 7% of cell area | tile 3.5%; top 1.6% | tile-signoff-3; top-route-4 |
-| Tile clock-pin match, flat | 20 ps | 14.0 ps at SS, 10.4 at TT, 8.7 at FF | top-route-4 |
-| Skew at the registers, flat | 120 ps | 50.3 ps at SS (late arrivals, every register of both levels); 102.1 ps from the earliest early to the latest late arrival; the timer's own skew report reads 133.0 ps, counting the 5% derates and clock-gate latches as targets | top-route-4 |
-| Insertion delay, flat | at most 640 ps | 434.7 ps at SS, 271.4 ps at FF | top-route-4 |
-| Scan chains | 16, balanced within 10% | 4,173 to 4,177 flip-flops, all 16 flushed | top-route-4 |
-| Static IR drop | 1% tile, 2% top | tile 0.42%; top 2.33% VDD, 2.11% VSS (missed) | tile-signoff-3; top-signoff-1 |
-| Power, workload at TT | (feeds the drop) | tile 14.1 mW; top 259.6 mW with twelve tiles | tile-signoff-3; top-signoff-1 |
-| Cells | about 25,000 a tile | 20,730 a tile routed (LANES = 32); 55,712 at the top routed | tile-signoff-3; top-route-4 |
+| Tile utilization | 66% | 66.8% placed, 70.8% routed | tile-signoff-4 |
+| Strip utilization | 60% | 63.7% placed | top-route-8 |
+| Die area | tile 4,936.3 um2; top 120,868 um2 | 4,936.2 um2; 120,867.8 um2 | tile-signoff-4; top-signoff-2 |
+| SLVT share | at most 25% of cells | tile 3.0%; top 6.7% | tile-signoff-4; top-route-8 |
+| Hold buffers | under 7% of cell area | tile 4.06%; top 1.31% | tile-signoff-4; top-route-8 |
+| Clock slew, flat | 100 ps (constraints) | 75.4 ps at SS, 66.5 ps at FF, worst at a tile's root buffer | flat-3 |
+| Tile clock-pin match, flat | 20 ps | 15.1 ps at SS, 11.9 at TT, 10.5 at FF | flat-3 |
+| Skew at the registers, flat | 120 ps | 111.8 ps at SS between register and SRAM clock pins that share a path (the timer's own count, uncertainty included); 138.1 ps if clock gates are counted too, which the target leaves out (`doc/plan.rst`, Clocking) | flat-3 |
+| Insertion delay, flat | at most 640 ps | 444.0 ps at SS, 282.2 ps at FF | flat-3 |
+| Scan chains | 16, balanced within 10% | 4,173 to 4,177 flip-flops, all 16 flushed | top-route-8 |
+| Static IR drop | 1% tile, 2% top | tile 0.47%; top 1.42% (9.9 mV) | tile-signoff-4; top-signoff-2 |
+| Power, workload at TT | (feeds the drop) | tile 14.7 mW; top 268.1 mW with twelve tiles | tile-signoff-4; top-signoff-2 |
+| Cells | about 25,000 a tile | 21,682 a tile placed (LANES = 32); 59,056 at the top | tile-signoff-4; top-signoff-2 |
+| DRC | no marker beyond a stock block's | tile 0 in 36 of 50 windows in each of four draws; top 1 in 250 of 1,247 windows (pending) | tile-signoff-4, drc seeds 2 to 4; top-signoff-2 |
 
 ## Using it
 
