@@ -43,3 +43,12 @@ reason = "flip-flops are swapped for scan flip-flops after the floorplan and the
 [[retimed]]
 registers = ["u_result.*"]
 reason = "No synthesis step changes these registers. The check pairs registers by name, and synthesis names each bit of the collector's unpacked done array by element (done[b][k]), while the check's RTL reader packs each row into a 12-bit word with element 0 at bit 11. So done[b][k] meets done[b][11-k], and the 228 registers that read done through deliver differ, in the synthesized netlist as in the final one. Naming arrays as that reader does clears the collector but costs 1,505 cells and 2% of strip area, and breaks the pairing of the wave queues. The equivalence checker proves the final netlist equal to the RTL with registers not paired one to one (make top_equivalence), with every compare point proved and none left open"
+
+# Hand-off views, as make handoff writes them
+[[rebuilt]]
+committed = "views/ntd_top.lef"
+built = "build/handoff/ntd_top/ntd_top.lef"
+
+[[rebuilt]]
+committed = "views/ntd_top_*.lib"
+built = "build/handoff/ntd_top/ntd_top_*.lib"
