@@ -15,23 +15,92 @@ unless marked planned. ``make handoff`` writes every view into
 Views
 -----
 
-=================  ===================================  ==================
-View               Content                              Levels
-=================  ===================================  ==================
-GDS                merged layout                        top, tile
-LEF                abstract with pins and obstructions  top, tile
-Liberty            timing models at SS, FF and TT       top, tile
-Netlist            final Verilog netlist with scan      top, tile
-SPEF               extracted parasitics, each corner    top, tile
-SDC                constraints of the ``func`` and      top, tile
-                   ``shift`` modes
-Tile pin order     edge, layer and position of every    tile
-                   tile pin
-=================  ===================================  ==================
+``make handoff`` builds every view from the final layouts of both levels
+into ``build/handoff``. The LEF, Liberty and tile pin order are also
+copied into ``views/`` and committed, and sign-off's rebuilt check holds
+the committed files to the built ones. The GDS, netlists and SPEF are
+not committed, and ``build/handoff/checksums.txt`` holds their sha256
+sums.
 
-The top's Liberty times paths between the block's ports and its port
-registers. The tile views are delivered so that flat timing and LVS can
-see inside the block.
+=================  ==============================  ===========  ==========
+View               File                            Levels       Committed
+=================  ==============================  ===========  ==========
+GDS                ``LEVEL.gds``                   top, tile    no
+LEF                ``LEVEL.lef``                   top, tile    yes
+Liberty            ``LEVEL_ss.lib``, ``_ff``,      top, tile    yes
+                   ``_tt``
+Netlist            ``LEVEL.v``, with scan          top, tile    no
+SPEF               ``LEVEL_ss.spef``, ``_ff``,     top, tile    no
+                   ``_tt``
+SDC                ``LEVEL_func.sdc``,             top, tile    no
+                   ``LEVEL_shift.sdc``
+Tile pin order     ``ntd_tile_pins.txt``           tile         yes
+=================  ==============================  ===========  ==========
+
+The LEF is written by the flow's abstract script. The top's obstructions
+cover the L shape on every layer and leave the notch open.
+
+Each Liberty view is written in a session of its own corner from the
+final layout and its parasitics. Its constraints are the functional
+mode's without drivers, derates, case analysis or the exceptions on
+``rst_n``, since the chip sets those itself. ``scan_en`` therefore has
+arcs, and the chip should hold it at 0 by case analysis in functional
+timing, because its tree to every scan flip-flop misses the functional
+period (setup slack -219.6 ps at SS with the input at the clock edge). ``rst_n`` has the arcs of the first synchronizer stage. The
+router leaves the block's setup exception on the tiles' scan inputs out
+of the top's view, so its ``scan_in`` setup arcs are stricter than the
+block's constraints.
+
+The kit's extraction rules hold a single model, so the three SPEF files
+of a level are one extraction. The SDC files are the block's own
+constraints as the final timing reads them, with each port delay bound to
+the register whose clock arrival it counts from, so they need no helper
+script. The tile pin order lists every signal pin with its edge, layer
+and centre, west to east along the south and north edges.
+
+The views are checked as their users read them, each check with a
+negative twin that must fail on a planted fault:
+
+===================  =============================================  ==============================
+Check                What passes                                    Planted fault
+===================  =============================================  ==============================
+``liberty-check``    each level's Liberty in a wrapper gives the    30 ps more setup on one arc
+                     setup and hold slack of every input and the    of the top's SS view
+                     late and early arrival of every output that
+                     flat timing of the final netlists and SPEF
+                     gives, at SS and FF, within 5 ps
+``lef-check``        each LEF against its final DEF: outline, pins  the tile's ``clk`` pin moved
+                     with direction and shapes, layers, every wire  by three tracks, and an
+                     inside the obstructions, and the top's notch   obstruction in the top's notch
+                     empty
+``pin-order-check``  the tile pin order against the tile's LEF      two pins swapped
+===================  =============================================  ==============================
+
+We ran ``make own-checks`` on the final layouts of commit 4461400, and
+every negative twin failed as it must. The check results:
+
+===================  =======================================================  =========
+Check                Figures                                                  Result
+===================  =======================================================  =========
+``liberty-check``    top: worst difference 0.88 ps (``res_data[35]`` late     pass
+                     arrival at SS), 676 port edges at each corner, 32
+                     ``scan_in`` setup figures in the view alone; tile:
+                     worst 0.50 ps over 2,406 port edges
+``lef-check``        tile: 1,206 pins and 556,667 wiring points inside its    pass
+                     obstructions
+``lef-check``        top: pins, layers, cover and notch pass; the M9 straps   fail
+                     start 9 nm below the die (103 wiring points outside
+                     it), and the obstructions reach 23 nm past the south
+                     edge and 9 nm past the north edge
+``pin-order-check``  607 pins on the south edge and 597 on the north, all     pass
+                     as in the LEF
+===================  =======================================================  =========
+
+The top's outline miss is in the layout, not in the abstract. The
+bottom row's rails and the supply straps reach past the die edge,
+because the top has no margin between core and die, and the LEF carries
+them as they are. A block placed against the top's south or north edge
+would meet that metal.
 
 Outline and pins
 ----------------
