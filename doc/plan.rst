@@ -483,7 +483,8 @@ It repairs what routing left on the extracted wires: setup, slew and load
 at SS, and hold at FF. Every router session loads one corner, because with
 both loaded the timer mixes their clock latencies. The routed database is
 timed at FF, repaired at SS, at FF and at SS again, and the result is timed
-at both corners. Both mode constraints are read in each session, and a
+at both corners. The top repairs twice at SS after hold, for nets that
+leave their first route over the slew limit. Both mode constraints are read in each session, and a
 repair starts when either mode misses. As at routing, ``scan_en`` is left
 free while repairing (at the top it is held at 0 for setup).
 
@@ -492,6 +493,10 @@ free while repairing (at the top it is held at 0 for setup).
 * Each net whose pins changed or moved loses its wires and is routed
   again, incrementally. The top's tile hops are held as special wires
   meanwhile and must come back as single straight M5 wires.
+* At the top, the first repair at SS also removes buffer trees whose
+  root input has no net and which reach no register, gate or port.
+  Placement's setup repair left 356 such cells in top-route-7. A tree
+  that reaches any other load stops the stage.
 * A session with nothing to repair changes nothing. When no session
   repairs, ``5_eco.odb`` is a copy of ``5_route.odb``.
 * ``reports/5_eco.txt`` lists the cells added and resized, the nets routed
@@ -516,11 +521,11 @@ Setup and slew are read at SS and hold at FF, in ps, in functional mode.
 Shift mode gave the same hold figures. Some weaknesses are known:
 
 * The repair times its new nets without wire, so after extraction they
-  come out worse than it expected. The stage therefore aims 5 ps and 5%
-  past the bar, and still left 12 slew violations at the top (up to
-  253 ps against 200). They lie on the row and texel nets of the column
-  bases and the row r0 tiles, and on one clock trunk buffer (103 ps
-  against 100), which repair does not touch.
+  come out worse than it expected. The stage therefore aims 5 ps past the
+  setup bar and 10% inside the slew and load limits. On the copy above it
+  left 12 slew violations at the top (with a 5% aim, on a top routed
+  before the trunk was split). On top-route-8 it left none (setup +29.7
+  ps at SS, hold +5.9 ps at FF, ``top_route_closure.rst``).
 * The router also changes nets that it was not asked to route. At the
   top 5,865 untouched nets of 64,384 gained pin patches or were routed
   anew, and in the tile copies about 20. The figures above are timed
@@ -914,6 +919,11 @@ Check                   What passes                                             
                                                                                     ``ntd_top_utilization``
 ``cells-check``         SLVT at most 25% of cells, hold buffers under 7% of cell    ``ntd_*_slvt``,
                         area, each level                                            ``ntd_*_hold_buffers``
+``liberty-check``       each level's hand-off Liberty within 5 ps of flat port      none
+                        timing, SS and FF
+``lef-check``           each LEF's outline, pins, layers, obstructions and the      ``ntd_tile_lef``,
+                        top's open notch against the final layout                   ``ntd_top_lef``
+``pin-order-check``     the tile's pin order file against its LEF                   none
 ======================  ==========================================================  ==========================
 
 The floorplan check of utilization, keep-outs, pin sides, macro
