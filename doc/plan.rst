@@ -779,6 +779,82 @@ A surviving mutant is answered with a better test. CI also runs the early
 sign-off checks of each level and the flow at full size through detailed
 routing.
 
+Reset cases
+~~~~~~~~~~~
+
+The block has one reset input, so every reset below acts alone and no
+case has two resets together. The column and tile resets are derived
+from ``rst_n``, and only the tile testbench drives a tile's reset on its
+own. The table gives the run that drives each reset case of the
+requirements. Sign-off's gate-level check repeats every testbench run on
+the synthesized and final netlists from three random starts and from all
+ones. In top-signoff-1 it passed for all ten top runs on both netlists.
+
+=========================  ======================  ==================================================  ============================================
+Case                       Run                     What the run does                                   Open
+=========================  ======================  ==================================================  ============================================
+Mid-traffic, request port  top ``reset``           ``rst_n`` falls in a request transfer after 20 of   none
+                                                   60 queued texels were taken, in a cycle whose
+                                                   request waits while ``res_ready`` is held low, and
+                                                   in a transfer among 256 weight quarter beats,
+                                                   biases and shifts with texels between them. Every
+                                                   later result is checked against the model.
+Mid-traffic, fill port     top ``reset``           ``rst_n`` falls in a beat transfer 100 beats into   none
+                                                   a fine load, and in a cycle whose beat waits
+                                                   during a coarse load with eight texels queued
+                                                   behind it. Whatever the model marks as lost is
+                                                   loaded again before texels run.
+Mid-traffic, result port   top ``reset``           ``rst_n`` falls in a result transfer with 40        none
+                                                   texels sent, and in a cycle whose result waits
+                                                   while ``res_ready`` is held low. One more reset,
+                                                   at a random point of random traffic (20% request
+                                                   and fill gaps, ``res_ready`` high in 70% of
+                                                   cycles), meets all three ports at once.
+Mid-traffic, tile          tile ``reset``          Resets of 4 and 20 cycles cut waves at offsets 40,  none
+                                                   80 and 50, one falls two cycles after a wave's
+                                                   last row so that its result is lost, and 16 resets
+                                                   of one cycle follow.
+First cycle, request port  top ``reset``           A texel sent during a quiet reset of 4 cycles, and  The testbench does not fail a late rise of
+                                                   the requests that wait through the resets in a      ``req_ready``, and it requires a waiting
+                                                   request transfer and in a waiting request, must be  request at the first ready cycle after 3 of
+                                                   taken in the first cycle with ``req_ready`` high.   its 13 resets only.
+                                                   The run prints the first ready edge of each reset
+                                                   beside the earliest allowed one, five edges after
+                                                   ``rst_n`` is first sampled high. At seed 1 all 13
+                                                   resets after the opening one match.
+First cycle, fill, result  top ``reset``           ``fill_ready`` must stay low until a load is        No check requires the waiting beat to be
+                                                   armed, and the testbench fails it when high with    taken in the first ``fill_ready`` cycle.
+                                                   none armed. After the fill-port resets the reloads
+                                                   queue their beats with the load, so a beat waits
+                                                   when ``fill_ready`` first rises. ``res_ready`` is
+                                                   high through and after these resets.
+First cycle, tile          tile ``reset_rows``     Rows go on through three resets of 4 cycles and     none
+                                                   into each release cycle, and after the third the
+                                                   next wave's first row comes in the release cycle.
+                                                   No row of a wave whose vector was dropped may give
+                                                   a result.
+Minimum from random start  ``reset-x``             ``reset-x`` holds ``rst_n`` low for 4 cycles from   No run sends traffic after a 4-cycle reset
+                           (``ntd_top_rtl``,       an all-unknown start with no traffic. It checks     from a random start. Every reset of the top
+                           ``ntd_top_netlist``),   that ``req_ready``, ``fill_ready`` and              is sampled low at 4 edges or more, so no run
+                           top ``reset`` at gate   ``res_valid`` are known in every cycle and low      applies reset for only 3 cycles, the worst
+                           level                   while reset acts, and that ``req_ready`` rises.     case of the minimum length (see Reset). The
+                                                   Sign-off's gate-level check starts every top run    tile's one-cycle minimum is not run from a
+                                                   from random states, but the top testbench's         random start either.
+                                                   opening reset is 6 cycles long, and its 4-cycle
+                                                   resets start from a state that traffic has set.
+Each cycle of a transfer   top ``reset``           For each handshake state (request, beat and         Reset does not act in each cycle of a
+                                                   result, each taken and waiting) ``rst_n`` falls     transfer. No run sweeps the applying edge
+                                                   once, in the first cycle in which it occurs, 30%    across a request's intake, a coarse beat's
+                                                   to 80% of the period after the rising edge. The     two write cycles, a weight beat's
+                                                   next edge is the first to sample ``rst_n`` low, so  read-modify-write or a waiting result. The
+                                                   reset always acts four edges after the chosen       only sweep is in the tile ``reset`` run
+                                                   transfer. Transfers at the three edges between      (one-cycle resets at 14 consecutive offsets
+                                                   happen only as traffic allows, and the run has one  across the layer-3 read-out and the result),
+                                                   seed.                                               inside the tile rather than at a port.
+=========================  ======================  ==================================================  ============================================
+
+The open cases need testbench changes, which have not been made.
+
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
