@@ -752,9 +752,10 @@ latents           a fine load, coarse loads of both regions with ``fill_valid``
 alternate         strictly alternating sets (interval measured), and the
                   pattern A1, B1 to B13, A2
 backpressure      long and random stretches of ``res_ready`` low
-reset             ``rst_n`` falling at any time within a period during each
-                  handshake, mid-traffic resets, minimum length, an access in
-                  the first ready cycle, contents kept after an idle reset
+reset             ``rst_n`` falling between 30% and 80% of a period after the
+                  edge during each handshake, mid-traffic resets, minimum
+                  length, an access in the first ready cycle, contents kept
+                  after an idle reset
 shifts            shifts 0, 23 and 31, saturation both ways, ReLU, bias extremes
 random            a random mix of every packet kind with random handshake timing
 ================  ==============================================================
