@@ -34,6 +34,7 @@ tile-signoff-4  4461400    sign-off    +20.0    0       +4.0   0         0      
 top-route-7     4461400    ECO         +29.5    0       +5.9   0         0      9,670       ``top_route_closure.rst``
 top-route-8     c69b159    ECO         +29.7    0       +5.9   0         0      9,662       ``top_route_closure.rst``
 tile-drc-2..4   4461400    drc seeds   n/a      n/a     n/a    n/a       0      n/a         ``ntd_tile_signoff_1.rst``
+tile-release-1  5d02a0e    release     +20.0    0       +4.0   0         0      3,401       ``ntd_tile_signoff_1.rst``
 top-signoff-2   c69b159    sign-off    +40.4    0       +1.8   n/a       1      9,662       ``worst_paths.rst``
 flat-3          433bf78    flat        -7.7     -13.6   +4.0   n/a       n/a    n/a         ``worst_paths.rst``
 ==============  =========  ==========  =======  ======  =====  ========  =====  ==========  ===========================

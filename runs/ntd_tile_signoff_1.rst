@@ -126,3 +126,7 @@ and ``4`` (``tile-drc-2..4``), each on 36 of the 50 windows, with no
 judged marker (17,248, 17,345 and 17,645 markers in the rules that stock
 blocks break too). The check does not report which windows it drew, so
 how many of the 50 the four draws covered together is not known.
+
+``signoff run --release`` on the same layout (``tile-release-1``, at
+5d02a0e) gave SIGNOFF PASS with 29 checks under the release bars, the
+record check among them against the figures of ``tile-signoff-4``.

@@ -13,7 +13,8 @@ and closed for hold at FF.
 ![Routed top level: twelve tiles in four columns, the notch to the northeast, SRAMs in the south strip](doc/images/ntd_top_route.png)
 
 **Status: not signed off.** The tile passes its whole sign-off
-(`SIGNOFF PASS`, tile-signoff-4 at 4461400). The top is rebuilt from the
+(`SIGNOFF PASS`, tile-signoff-4 at 4461400) and the release bars
+(tile-release-1). The top is rebuilt from the
 committed scripts through routing, the ECO stage and GDS (top-route-8),
 and its whole sign-off (top-signoff-2, layout at c69b159) passes 28
 checks, the static drop, timing at SS and FF in both modes, LVS, gate-level
