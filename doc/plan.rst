@@ -922,15 +922,15 @@ tile 1 #26: ``operand_layer3`` stuck at 0              power only: lanes 8 and u
                                                        layer 3, which never reads them
 tile 2 #93: ``!operand_layer3`` stuck at 1             power only: operand registers of lanes 8 and up
                                                        load in layer 3 and are reloaded before use
-tile 3 #107: operand enable of lanes 16 to 23 stuck    power only: the operand registers load every
-at 1                                                   cycle, and each value used is loaded by its row
+tile 3 #107: lanes 16-23 operand enable stuck at 1     power only: the operand registers load every
+                                                       cycle, and each value used is loaded by its row
 tile 3 #97: ``row_group`` left out of ``wave_start``   ``row_in_group`` is 0 with 32 lanes; the proof
                                                        with it held at 0 had no answer within 900 s
-tile (earlier draw): ``row_valid`` copy not cleared    the row it lets through meets ``pending`` and
-by reset                                               ``active`` already cleared
-tile (earlier draw): ``!sum_layer3`` stuck at 1        power only, as tile 1 #26
-top 1 #101 and 2 #104: result ``done`` set by other    column 0 results of a wave reach the collector
-results of the column                                  before delivery comes to the slot, so the data is
+tile (earlier): ``row_valid`` copy not reset           the row it lets through meets ``pending`` and
+                                                       ``active`` already cleared
+tile (earlier): ``!sum_layer3`` stuck at 1             power only, as tile 1 #26
+top 1 #101, 2 #104: ``done`` set by column results     column 0 results of a wave reach the collector
+                                                       before delivery comes to the slot, so the data is
                                                        always written in time
 top 1 #102: c3 r0 ``tex_out_valid`` stuck at 1         c3 r1 takes stray vectors, but its result carries
                                                        a slot of column 0 and the collector ignores it;
@@ -955,16 +955,14 @@ top 3 #101: c0 r0 ``pending`` stuck at 1               slot 0 is in every wave, 
                                                        vector
 top 3 #108: preload hint never set while idle          not analysed; every run passes with it, so at
                                                        most the wave start may move within the bounds
-top (earlier draw): preload hint loading while idle    the hint is read only after the idle cycle that
+top (earlier): preload hint loading while idle         the hint is read only after the idle cycle that
                                                        loads it
-top (earlier draw): c2 r1 result valid stuck high      an idle bus carries slot 0, which belongs to
-into c2 r0                                             column 0, so column 2 ignores it
-top (earlier draw): accumulate clock gate enable       power only
-stuck at 1
-top (earlier draw): weight memory enable during        the extra read is overwritten before any use
-reset
-top (earlier draw): a tile's ``active`` flag set by    the first row after a tile reset is always a
-reset                                                  wave's first row, which clears it; the tile run
+top (earlier): c2 r1 result valid into c2 r0 at 1      an idle bus carries slot 0, which belongs to
+                                                       column 0, so column 2 ignores it
+top (earlier): accumulate clock gate enable at 1       power only
+top (earlier): weight memory enable during reset       the extra read is overwritten before any use
+top (earlier): a tile's ``active`` set by reset        the first row after a tile reset is always a
+                                                       wave's first row, which clears it; the tile run
                                                        ``reset_rows`` catches the tile's own version
 =====================================================  ==================================================
 
