@@ -34,9 +34,16 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10.0 [all_outputs]
 
 # PORT BUDGETS
-# Delays count from the mean clock arrival at the strip's registers.
+# Delays count from the mean clock arrival at the strip's registers. A
+# session that reads the tiles' gates as well, as flat timing does, would
+# take their registers into the mean: it names the strip register to
+# count from in port_reference_pin instead.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+if {[info exists ::port_reference_pin]} {
+    set outside [list -clock clk -reference_pin [get_pins $::port_reference_pin]]
+} else {
+    set outside [at_mean_arrival clk]
+}
 
 # REQUEST AND FILL
 set request_inputs [get_ports {req_valid req_data* fill_valid fill_data*}]

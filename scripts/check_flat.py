@@ -72,8 +72,18 @@ def judge(path, tiles):
     if number(figures, "hop_nets", path) == 0:
         raise ValueError(f"{path}: no tile-to-tile net found")
 
+    # The port budgets' reference: a strip register, never a tile's
+    if "port_reference_pin" not in figures:
+        raise ValueError(f"{path}: no port_reference_pin")
+    if figures["port_reference_pin"].startswith("u_tile_"):
+        raise ValueError(f"{path}: the port budgets count from {figures['port_reference_pin']}, a tile register")
+    for name in ["port_reference_arrival_ps", "port_reference_mean_ps", "port_reference_registers"]:
+        number(figures, name, path)
+
     # Slack by group
-    printed = [(name, figures.get(name, "none")) for name in ["hop_nets", "other_tile_nets", "strip_tile_pins"]]
+    printed = [(name, figures.get(name, "none")) for name in ["hop_nets", "other_tile_nets", "strip_tile_pins",
+                                                               "port_reference_pin", "port_reference_arrival_ps",
+                                                               "port_reference_mean_ps", "port_reference_registers"]]
     misses = []
     for check in CHECKS:
         for group in GROUPS:

@@ -59,10 +59,43 @@ proc read_parasitics {tiles} {
 }
 read_parasitics $tiles
 
+# PORT REFERENCE
+# The top's port budgets count from the strip register whose clock arrival
+# lies nearest the mean over the strip's registers, SRAMs and clock gates
+# left out. The tiles' registers are no part of that mean, but here they
+# are gates of this design, so the session finds that register itself,
+# with the clock propagated through the layout, and names it to the
+# constraints in port_reference_pin.
+create_clock -name clk -period 709.0 [get_ports clk]
+set_propagated_clock [get_clocks clk]
+set strip_clock_pins {}
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match u_tile_* [get_full_name $pin]] || [get_property $cell is_memory]} {
+        continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
+        error "port reference: no clock arrival at [get_full_name $pin]"
+    }
+    dict set strip_clock_pins [get_full_name $pin] [expr {($late + $early) / 2}]
+}
+if {![dict size $strip_clock_pins]} {
+    error "port reference: no strip register found"
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}[dict values $strip_clock_pins]] / [dict size $strip_clock_pins]}]
+set ranked [lsort -real -index 0 [lmap {name arrival} $strip_clock_pins {
+    list [expr {abs($arrival - $mean_arrival)}] $name
+}]]
+set ::port_reference_pin [lindex $ranked 0 1]
+set port_reference [list $::port_reference_pin [dict get $strip_clock_pins $::port_reference_pin] \
+    $mean_arrival [dict size $strip_clock_pins]]
+
 # CONSTRAINTS
-# The port budgets count from the mean clock arrival at the registers,
-# which needs the parasitics and a built tree. A load set by the
-# constraints is timed wrongly until the parasitics are read again.
+# The port budgets count from the register found above, which needs the
+# parasitics and a built tree. A load set by the constraints is timed
+# wrongly until the parasitics are read again.
 set ::clock_tree_built 1
 read_sdc constraints/ntd_top_$mode.sdc
 set_propagated_clock [all_clocks]
@@ -343,6 +376,11 @@ puts $file "hop_nets [dict size $hop_nets]"
 puts $file "other_tile_nets [dict size $other_tile_nets]"
 puts $file "strip_tile_pins [llength $strip_pins]"
 puts $file "open_tile_pins $open_tile_pins"
+lassign $port_reference name arrival mean count
+puts $file "port_reference_pin $name"
+puts $file [format "port_reference_arrival_ps %.2f" $arrival]
+puts $file [format "port_reference_mean_ps %.2f" $mean]
+puts $file "port_reference_registers $count"
 dict for {name value} $figures {
     if {![string is integer -strict $value] && [string is double -strict $value]} {
         set value [format %.2f $value]
