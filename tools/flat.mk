@@ -53,22 +53,24 @@ clock-check: $(FLAT_CLOCK_RUNS:%=$(FLAT_DIR)/%/summary.txt)
 
 # NEGATIVE
 # Against an empty pending list, each of these must fail: a summary with
-# one negative hop slack, one with a figure missing, and a session whose
-# tile SPEF lacks one net, which leaves it unannotated in every copy.
+# one negative hop slack, one with a figure missing, one whose port
+# budgets count from a tile register, and a session whose tile SPEF lacks
+# one net, which leaves it unannotated in every copy.
 FLAT_NEGATIVE = $(FLAT_DIR)/negative
 
 flat-timing-negative: $(FLAT_DIR)/func_ff/summary.txt
-	@rm -rf $(FLAT_NEGATIVE)/slack $(FLAT_NEGATIVE)/missing
-	@mkdir -p $(FLAT_NEGATIVE)/slack $(FLAT_NEGATIVE)/missing
+	@rm -rf $(FLAT_NEGATIVE)/slack $(FLAT_NEGATIVE)/missing $(FLAT_NEGATIVE)/reference
+	@mkdir -p $(FLAT_NEGATIVE)/slack $(FLAT_NEGATIVE)/missing $(FLAT_NEGATIVE)/reference
 	@sed 's/^hop_hold_wns_ps .*/hop_hold_wns_ps -0.50/' $< > $(FLAT_NEGATIVE)/slack/summary.txt
 	@grep -v '^strip_setup_wns_ps' $< > $(FLAT_NEGATIVE)/missing/summary.txt
+	@sed 's|^port_reference_pin .*|port_reference_pin u_tile_c0_r0/operand_reg_0_/CLK|' $< > $(FLAT_NEGATIVE)/reference/summary.txt
 	@awk '/^\*D_NET/ { block = ""; inside = 1 } \
 	    inside { block = block $$0 "\n"; \
 	             if (/^\*END/) { inside = 0; if (!dropped && block ~ /\n\*I [^ ]+ O /) dropped = 1; else printf "%s", block } \
 	             next } \
 	    { print }' $(FLAT_TILE)/6_final.spef > $(FLAT_NEGATIVE)/tile_one_net_out.spef
 	$(call flat_session,func,ff,$(FLAT_NEGATIVE)/spef,$(FLAT_NEGATIVE)/tile_one_net_out.spef)
-	@for case in slack missing spef; do \
+	@for case in slack missing reference spef; do \
 	    if $(PYTHON) scripts/check_flat.py --pending /dev/null $(FLAT_NEGATIVE)/$$case/summary.txt; then \
 	        echo "flat timing: the $$case case passed"; exit 1; \
 	    fi; \
