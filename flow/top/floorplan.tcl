@@ -88,6 +88,19 @@ set row_pitch [expr {$tile_height + $channel_y}]
 set die_height [expr {$tile_base + 4 * $row_pitch}]
 set die [list 0 0 [ord::dbu_to_microns $die_width] [ord::dbu_to_microns $die_height]]
 initialize_floorplan -site asap7sc7p5t -die_area $die -core_area $die
+
+# A row whose edge lies on the die's edge would put half of its rail, and
+# of its cells' own rails, outside the die: such a row goes.
+set die_box [$block getDieArea]
+set edge_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == [$die_box yMin] || [$box yMax] == [$die_box yMax]} {
+        odb::dbRow_destroy $row
+        incr edge_rows
+    }
+}
+puts "rows on the die's south or north edge taken out: $edge_rows"
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 

@@ -1,7 +1,8 @@
 # Places the ports that match a pattern side by side on one vertical
 # layer, every few tracks around a centre x, with the pin box between y1
 # and y2 (database units). Tracks within two pitches of the power grid or
-# another pin are passed over, since wide straps need 0.072 um of space.
+# another pin, beside the pin or beyond its ends, are passed over, since
+# wide straps need 0.072 um of space.
 proc place_pin_group {pattern layer_name center every y1 y2} {
     set block [ord::get_db_block]
     set layer [[[ord::get_db] getTech] findLayer $layer_name]
@@ -23,7 +24,7 @@ proc place_pin_group {pattern layer_name center every y1 y2} {
                 } elseif {[$sbox getTechLayer] ne $layer} {
                     continue
                 }
-                if {[$sbox yMax] > $y1 && [$sbox yMin] < $y2} {
+                if {[$sbox yMax] > $y1 - $clear && [$sbox yMin] < $y2 + $clear} {
                     lappend taken [list [$sbox xMin] [$sbox xMax]]
                 }
             }
@@ -32,7 +33,7 @@ proc place_pin_group {pattern layer_name center every y1 y2} {
     foreach bterm [$block getBTerms] {
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
-                if {[$box getTechLayer] eq $layer && [$box yMax] > $y1 && [$box yMin] < $y2} {
+                if {[$box getTechLayer] eq $layer && [$box yMax] > $y1 - $clear && [$box yMin] < $y2 + $clear} {
                     lappend taken [list [$box xMin] [$box xMax]]
                 }
             }

@@ -81,3 +81,62 @@ foreach net_name {VDD VSS} {
     }
 }
 puts "grid shapes on M5 taken out of the hop channels: $removed"
+
+# DIE EDGE
+# Straps that the grid ran past the die's edge are cut back to it, so that
+# no metal of the block lies outside its outline. A via outside the die
+# cannot be cut and stops the floorplan.
+set die_box [$block getDieArea]
+set cut 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox xMin] >= [$die_box xMin] && [$sbox yMin] >= [$die_box yMin] &&
+                [$sbox xMax] <= [$die_box xMax] && [$sbox yMax] <= [$die_box yMax]} {
+                continue
+            }
+            if {[$sbox isVia]} {
+                error "power grid: a via of $net_name at ([$sbox xMin], [$sbox yMin]) lies outside the die"
+            }
+            set layer [$sbox getTechLayer]
+            set shape [$sbox getWireShapeType]
+            set x1 [expr {max([$sbox xMin], [$die_box xMin])}]
+            set y1 [expr {max([$sbox yMin], [$die_box yMin])}]
+            set x2 [expr {min([$sbox xMax], [$die_box xMax])}]
+            set y2 [expr {min([$sbox yMax], [$die_box yMax])}]
+            odb::dbSBox_destroy $sbox
+            odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 $shape
+            incr cut
+        }
+    }
+}
+set cut_pins 0
+foreach net_name {VDD VSS} {
+    foreach bterm [[$block findNet $net_name] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set boxes {}
+            set outside 0
+            foreach box [$bpin getBoxes] {
+                lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                if {[$box xMin] < [$die_box xMin] || [$box yMin] < [$die_box yMin] ||
+                    [$box xMax] > [$die_box xMax] || [$box yMax] > [$die_box yMax]} {
+                    set outside 1
+                }
+            }
+            if {!$outside} {
+                continue
+            }
+            set status [$bpin getPlacementStatus]
+            odb::dbBPin_destroy $bpin
+            set bpin [odb::dbBPin_create $bterm]
+            foreach box $boxes {
+                lassign $box layer x1 y1 x2 y2
+                odb::dbBox_create $bpin $layer [expr {max($x1, [$die_box xMin])}] [expr {max($y1, [$die_box yMin])}] \
+                    [expr {min($x2, [$die_box xMax])}] [expr {min($y2, [$die_box yMax])}]
+            }
+            $bpin setPlacementStatus $status
+            incr cut_pins
+        }
+    }
+}
+puts "grid shapes cut back to the die's edge: $cut, supply pins: $cut_pins"
