@@ -387,7 +387,7 @@ foreach name [dict keys $touched] {
 global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
 # A call that ends with violations left is taken up again from its own
 # wires while each call lowers the count, as at routing.
-set route_options {-bottom_routing_layer M1 -top_routing_layer M7 -droute_end_iter 64}
+set route_options {-bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64}
 proc violations_left {report} {
     set drc [open $report]
     set count [regexp -all -line {^violation type} [read $drc]]

@@ -100,7 +100,10 @@ if {$setup_slack < -14.0 || $hold_slack < -5.0} {
 # lowers the count. The last violations sit in the channel under the
 # tiles' south pins, beside the grid's via stacks down to M2: a clean
 # rebuild ended its first call with 28 there and its second with 8.
-set route_options {-bottom_routing_layer M1 -top_routing_layer M7 -droute_end_iter 64}
+# Wires start on M2, as in global routing and at the tile: an M1 patch
+# that the router drew beside a cell's M1 pin left a piece of M1 narrower
+# than the rules allow over the cell's V0 (one marker in top-signoff-2).
+set route_options {-bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64}
 proc violations_left {report} {
     set drc [open $report]
     set count [regexp -all -line {^violation type} [read $drc]]
