@@ -30,9 +30,8 @@ if {$session == 1} {
 set input [expr {[file exists $work.odb] ? $work : "$results/5_route"}]
 
 # Slack below these margins (ps) is repaired; sign-off's own bar is 0. The
-# repair aims 5 ps further, and 10% inside the slew and load limits,
-# because the new wires, once routed and extracted, took up to 4 ps of
-# what it had gained on the old ones and left slews just over the limit.
+# repair aims 5 ps further, because the new wires, once routed and
+# extracted, took up to 4 ps of what it had gained on the old ones.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.0}]
 set aim 5.0
@@ -295,8 +294,14 @@ if {"dead" in $repairs} {
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
+# Only nets over their limits are repaired, at the limits, and the later
+# sessions at SS take up any that the new wires leave over. With a 10%
+# margin the repair also took on the 30 nets of top-route-10 that lay
+# within 10% of their limits, shrank some of their loads, and its new
+# wires through the strip's crowded top edge left 11 slews over the limit
+# and setup at -2.8 ps, from one slew over and +19.6 ps.
 if {"limits" in $repairs} {
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design
 }
 set_case_analysis 0 [get_ports scan_en]
 # Buffers for the limits can cost setup, which is repaired after them at
