@@ -79,10 +79,13 @@ if {$failed && $placement_faults == 0} {
 }
 
 # MACROS
-# A macro is legal when it is placed, unrotated, inside the core, on the
+# A macro is legal when it is placed, unrotated, inside the die, on the
 # manufacturing grid, on a row boundary, so that the rails beside it line
-# up, and clear of every other macro.
+# up, and clear of every other macro. The die is the bound rather than the
+# rows: the top's core is its whole die, less the rows on its edges, and
+# its SRAMs stand on the south edge.
 set core [$block getCoreArea]
+set die [$block getDieArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set grid 1
 if {[[ord::get_db_tech] hasManufacturingGrid]} {
@@ -102,8 +105,8 @@ foreach inst [$block getInsts] {
     if {[$inst getOrient] ni {R0 MX MY R180}} {
         lappend faults "orientation [$inst getOrient]"
     }
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-        lappend faults "outside the core"
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        lappend faults "outside the die"
     }
     if {[$box xMin] % $grid || [$box yMin] % $grid} {
         lappend faults "off the manufacturing grid"

@@ -37,6 +37,9 @@ tile-drc-2..4   4461400    drc seeds   n/a      n/a     n/a    n/a       0      
 tile-release-1  5d02a0e    release     +20.0    0       +4.0   0         0      3,401       ``ntd_tile_signoff_1.rst``
 top-signoff-2   c69b159    sign-off    +40.4    0       +1.8   n/a       1      9,662       ``worst_paths.rst``
 flat-3          433bf78    flat        -7.7     -13.6   +4.0   n/a       n/a    n/a         ``worst_paths.rst``
+top-route-9     8af6038+   route       n/a      n/a     n/a    0         43     n/a         ``top_route_closure.rst``
+top-route-10    fea90be    ECO         +12.7    0       +7.3   0         0      9,661       ``top_route_closure.rst``
+top-route-11    9c7dc8a    ECO         +19.6    0       +7.3   0         0      9,659       ``top_route_closure.rst``
 ==============  =========  ==========  =======  ======  =====  ========  =====  ==========  ===========================
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each

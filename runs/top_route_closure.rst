@@ -105,3 +105,63 @@ still read 206 ps after the first aim of 5%. ``top-route-8`` (c69b159)
 is that stage on the same route: 356 cells removed, 18 added, 20
 resized, setup +29.7 ps at SS, hold +5.9 ps at FF, no net over its slew
 limit and no router violation. ``top-signoff-2`` read this layout.
+
+Die edge, routing layers and the ECO margin
+-------------------------------------------
+
+``top-signoff-2`` left one DRC marker (``V0.M1.AUX.3``), a short M1 patch
+that the router drew beside a cell's M1 pin over its V0, and the LEF check
+found the grid's straps 9 nm and the LEF's closures 23 nm past the die's
+south and north edges. The lowest row's VSS rail lay half below the die
+(so did its cells' own rails), and the M2 to M5 via stacks on it reached
+23 nm below. The M9 straps and supply pins ran 9 nm past both edges. We
+made three changes:
+
+* The rows on the die's south and north edges go, and the grid's straps
+  and M9 supply pins are cut back to the die's edge after the grid is
+  built. A via outside the die stops the floorplan.
+* Detailed routing starts on M2, as at the tile, so that no M1 patch is
+  drawn beside a cell's pin.
+* The south pins keep two tracks of clearance beyond their own ends as
+  well as beside them. With the bottom rail gone the M5 straps start at
+  0.369 um, above the 0.3 um pins, and pins placed under the strap ends
+  gave three M5 spacing markers.
+
+``top-route-9`` ran the first two changes before they were committed, on
+8af6038. Its detailed route ended with
+43 violations: 40 M9 supply pins still reached past the die, wider than
+their cut straps, and three M5 spacing markers lay at the strap ends over
+the south pins. ``top-route-10`` (fea90be) added the pin cuts and the pin
+clearance and routed with no violation in its first detailed call.
+
+The ECO stage then did harm on ``top-route-10``. The route left one data
+net over its 200 ps limit (201 ps at an ``INVx1`` input 76 um from its
+driver in the strip) and 30 within 10% of it. Repairing at a 10% margin,
+the ECO took on all 31, shrank some of their loads, and its new wires in
+the crowded channel over the strip left 11 nets over the limit. Its later
+sessions ended at +12.7 ps setup with one net still over (210.6 ps in
+sign-off's electrical check, ``signoff run --only slack,electrical``).
+A second try with the 10% margin at global routing instead put 340 more
+buffers in, and its detailed route stood at 1,512 violations after the
+first call and between 25 and 575 in the second. That run was stopped
+and is not numbered. The ECO now repairs only nets over their limits, at
+the limits (9c7dc8a), and ``top-route-11`` is that ECO on
+``top-route-10``'s route.
+
+======================================  ==============  ==============
+Figure                                  top-route-10    top-route-11
+======================================  ==============  ==============
+Placed setup / hold (ideal clock)       +74.2 / -3.7    same placement
+Hold buffers after routing              1,357           1,357
+Violations after first detailed call    0               same route
+Setup WNS after routing, SS             +19.6 ps        +19.6 ps
+Hold WNS after routing, FF              +7.3 ps         +7.3 ps
+Dead buffer cells removed by the ECO    288             288
+Cells added / resized by the ECO        41 / 38         1 / 0
+Nets over their slew limit after ECO    1               0
+Setup WNS after ECO, SS                 +12.7 ps        +19.6 ps
+Hold WNS after ECO, FF                  +7.3 ps         +7.3 ps
+Cells, final                            58,454          58,414
+======================================  ==============  ==============
+
+The LEF check (``make lef-check``) passes its outline on ``top-route-11``.
