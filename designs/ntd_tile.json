@@ -40,7 +40,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=reset",
-      "+test=reset_rows"
+      "+test=reset_rows",
+      "+test=reset_min"
     ]
   },
   "spec": "doc/interface.rst",

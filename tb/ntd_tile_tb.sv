@@ -1292,6 +1292,32 @@ module ntd_tile_tb;
       close_run(20, 20);
     endfunction
 
+    // The run opens with the tile's minimum reset of one cycle, with junk on
+    // every bus. One-cycle resets then cut six waves at random offsets from
+    // the first layer to the result, and the wave after each cut must give
+    // its result.
+    function void plan_reset_min();
+      int w;
+      int cut;
+      int start;
+      clear_plan(1'b1);
+      put_reset(0, 1);
+      traffic_open = 2;
+      w = add_wave(14, random_network(128, 2048, 8, 10), 1'b1, EARLY);
+      w = add_wave(14 + SCHEDULE, random_network(128, 2048, 8, 10), 1'b1, SCATTERED);
+      for (int k = 0; k < 6; k++) begin
+        cut = random_range(2, 110);
+        put_reset(wave_start[w] + cut, 1);
+        wave_stop[w] = cut < SCHEDULE ? cut : SCHEDULE;
+        start = wave_start[w] + cut + 12;
+        w = add_wave(start, random_network(128, 2048, 6, 9), 1'b1, k % 2 == 0 ? EARLY : SCATTERED);
+        wave_open[w] = start - 10;
+        w = add_wave(start + SCHEDULE, random_network(128, 2048, 8, 10), 1'b1, SCATTERED);
+      end
+      plan_waves();
+      close_run(20, 20);
+    endfunction
+
     function void build_plan();
       case (test_name)
         "back_to_back":  plan_back_to_back();
@@ -1303,6 +1329,7 @@ module ntd_tile_tb;
         "random":        plan_random();
         "reset":         plan_reset();
         "reset_rows":    plan_reset_rows();
+        "reset_min":     plan_reset_min();
         default: begin
           fail($sformatf("unknown test '%s'", test_name));
           open_run(1'b0);
