@@ -839,10 +839,14 @@ Minimum from random start  ``reset-x``             ``reset-x`` holds ``rst_n`` l
                            ``ntd_top_netlist``),   that ``req_ready``, ``fill_ready`` and              is sampled low at 4 edges or more, so no run
                            top ``reset`` at gate   ``res_valid`` are known in every cycle and low      applies reset for only 3 cycles, the worst
                            level                   while reset acts, and that ``req_ready`` rises.     case of the minimum length (see Reset). The
-                                                   Sign-off's gate-level check starts every top run    tile's one-cycle minimum is not run from a
-                                                   from random states, but the top testbench's         random start either.
-                                                   opening reset is 6 cycles long, and its 4-cycle
-                                                   resets start from a state that traffic has set.
+                                                   Sign-off's gate-level check starts every top run    tile's opening one-cycle reset (tile
+                                                   from random states, but the top testbench's         ``reset_min``) starts from zeros under the
+                                                   opening reset is 6 cycles long, and its 4-cycle     simulator, and from random states only in
+                                                   resets start from a state that traffic has set.     sign-off's gate-level check.
+                           tile ``reset_min``      The tile run ``reset_min`` opens with a one-cycle
+                                                   reset over junk buses, and one-cycle resets cut
+                                                   six waves at random offsets, each followed by a
+                                                   wave that must give its result.
 Each cycle of a transfer   top ``reset``           For each handshake state (request, beat and         Reset does not act in each cycle of a
                                                    result, each taken and waiting) ``rst_n`` falls     transfer. No run sweeps the applying edge
                                                    once, in the first cycle in which it occurs, 30%    across a request's intake, a coarse beat's
