@@ -46,7 +46,7 @@ mode's without drivers, derates, case analysis or the exceptions on
 ``rst_n``, since the chip sets those itself. ``scan_en`` therefore has
 arcs, and the chip should hold it at 0 by case analysis in functional
 timing, because its tree to every scan flip-flop misses the functional
-period (setup slack -219.6 ps at SS with the input at the clock edge). ``rst_n`` has the arcs of the first synchronizer stage. The
+period (setup slack -178.4 ps at SS in the view with the input at the clock edge). ``rst_n`` has the arcs of the first synchronizer stage. The
 router leaves the block's setup exception on the tiles' scan inputs out
 of the top's view, so its ``scan_in`` setup arcs are stricter than the
 block's constraints.
@@ -76,31 +76,28 @@ Check                What passes                                    Planted faul
 ``pin-order-check``  the tile pin order against the tile's LEF      two pins swapped
 ===================  =============================================  ==============================
 
-We ran ``make own-checks`` on the final layouts of commit 4461400, and
-every negative twin failed as it must. The check results:
+We ran ``make own-checks`` on the final layouts of run top-route-11
+(flat-4), and every negative twin failed as it must. The check results:
 
 ===================  =======================================================  =========
 Check                Figures                                                  Result
 ===================  =======================================================  =========
-``liberty-check``    top: worst difference 0.88 ps (``res_data[35]`` late     pass
+``liberty-check``    top: worst difference 0.88 ps (``res_data[36]`` late     pass
                      arrival at SS), 676 port edges at each corner, 32
                      ``scan_in`` setup figures in the view alone; tile:
                      worst 0.50 ps over 2,406 port edges
 ``lef-check``        tile: 1,206 pins and 556,667 wiring points inside its    pass
                      obstructions
-``lef-check``        top: pins, layers, cover and notch pass; the M9 straps   fail
-                     start 9 nm below the die (103 wiring points outside
-                     it), and the obstructions reach 23 nm past the south
-                     edge and 9 nm past the north edge
+``lef-check``        top: outline, pins, layers, cover and notch, with        pass
+                     2,284,462 wiring points inside the die and its
+                     obstructions
 ``pin-order-check``  607 pins on the south edge and 597 on the north, all     pass
                      as in the LEF
 ===================  =======================================================  =========
 
-The top's outline miss is in the layout, not in the abstract. The
-bottom row's rails and the supply straps reach past the die edge,
-because the top has no margin between core and die, and the LEF carries
-them as they are. A block placed against the top's south or north edge
-would meet that metal.
+The top has no margin between core and die, so the rows on its south and
+north edges are left out and the grid's straps are cut at the die's
+edge. No metal of the block lies outside its outline.
 
 Outline and pins
 ----------------
