@@ -426,7 +426,10 @@ and top-route-4), and the channels are 8 um rounded up to the grid.
   channel over row r1.
 * Area. The die box is 421.524 x 286.740 um = 120,868 um2, less the notch
   (24,356 um2), so the block outline is 96,512 um2. The core is the die,
-  since the top has no margin inside its outline. The twelve tiles take
+  since the top has no margin inside its outline. The rows on the die's
+  south and north edges are left out, because half of their rails would
+  lie outside the die, and the grid's straps are cut at its edge. The
+  SRAMs stand on the south edge below the first row. The twelve tiles take
   59,235 um2 and the SRAMs 7,326 um2, which leaves 29,952 um2 for the
   strip's cells and the channels.
 
@@ -522,10 +525,14 @@ Shift mode gave the same hold figures. Some weaknesses are known:
 
 * The repair times its new nets without wire, so after extraction they
   come out worse than it expected. The stage therefore aims 5 ps past the
-  setup bar and 10% inside the slew and load limits. On the copy above it
-  left 12 slew violations at the top (with a 5% aim, on a top routed
-  before the trunk was split). On top-route-8 it left none (setup +29.7
-  ps at SS, hold +5.9 ps at FF, ``top_route_closure.rst``).
+  setup bar. At the top it repairs only nets over their slew and load
+  limits, at the limits. With a 10% margin it also took on the nets near
+  their limits, and on top-route-10 its new wires through the strip's
+  crowded top edge left 11 nets over and setup at +12.7 ps. On
+  top-route-11 it removed 288 dead buffer cells, added one buffer and left
+  no net over its limit (setup +19.6 ps at SS, hold +7.3 ps at FF,
+  ``top_route_closure.rst``). The tile's stage keeps a 5% margin and
+  has found nothing to repair on the tile.
 * The router also changes nets that it was not asked to route. At the
   top 5,865 untouched nets of 64,384 gained pin patches or were routed
   anew, and in the tile copies about 20. The figures above are timed
