@@ -13,16 +13,16 @@ ntd_tile,timed_endpoints,18526
 ntd_tile,wire_length_um,111179
 ntd_top,bench_latency_cycles,120
 ntd_top,bench_texel_interval_cycles,8
-ntd_top,cell_area_um2,9661.83
-ntd_top,core_area_um2,117453
+ntd_top,cell_area_um2,9671.54
+ntd_top,core_area_um2,117340
 ntd_top,die_area_um2,120868
 ntd_top,excepted_endpoints,52
 ntd_top,exceptions,4
-ntd_top,hold_slack_ns,0.001811
+ntd_top,hold_slack_ns,0.007172
 ntd_top,max_delays_ns,0.709
 ntd_top,period_ns,0.709
-ntd_top,power_mw,268.105
-ntd_top,setup_slack_ns,0.040423
+ntd_top,power_mw,267.773
+ntd_top,setup_slack_ns,0.024112
 ntd_top,synth_cells,46221
 ntd_top,timed_endpoints,75508
-ntd_top,wire_length_um,754911
+ntd_top,wire_length_um,753451
