@@ -57,6 +57,8 @@
       "+test=alternate",
       "+test=backpressure",
       "+test=reset",
+      "+test=reset_min",
+      "+test=reset_sweep",
       "+test=shifts",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -61,6 +61,9 @@ module ntd_top_tb;
   localparam int INTERVAL_WINDOW = 240;
   localparam int LOAD_WAIT_LIMIT = 8;
   localparam int BURST_LATENCY_LIMIT = 164;
+  localparam int LONE_LATENCY_LIMIT = 128;
+  localparam int READY_AFTER_HIGH = 5;
+  localparam int FILL_READY_AFTER_LOAD = 3;
 
   // CLOCK
   // Both halves are whole picoseconds and add up to the period.
@@ -69,6 +72,7 @@ module ntd_top_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("fault=%s", bench_fault));
     trace = $test$plusargs("trace");
     period_ps = int'(period_ns * 1000.0);
     low_ns = real'(period_ps / 2) / 1000.0;
@@ -118,6 +122,13 @@ module ntd_top_tb;
   int late_requests = 0;
   int late_beats = 0;
   int late_results = 0;
+  longint load_accept_edge = -10;
+  bit ready_after_reset = 0;
+  bit watching_result = 0;
+  bit watched_lone = 0;
+  int watched_id;
+  longint watched_edge;
+  string bench_fault = "";
 
   bit result_held = 0;
   bit [63:0] held_data;
@@ -213,7 +224,7 @@ module ntd_top_tb;
         fill_valid = 1;
       end
     end
-    res_ready = !ready_hold_low && rng.random_percent(ready_percent);
+    res_ready = ready_after_reset || (!ready_hold_low && rng.random_percent(ready_percent));
     request_taken = 0;
     fill_taken = 0;
   endtask
@@ -285,6 +296,9 @@ module ntd_top_tb;
       in_reset = 1;
       result_held = 0;
       waiting_first_ready = 1;
+      ready_after_reset = 1;
+      watching_result = 0;
+      load_accept_edge = -10;
       stall_cycles = 0;
       return;
     end
@@ -321,6 +335,19 @@ module ntd_top_tb;
         results_unknown++;
       result_edges.push_back(e);
       result_latencies.push_back(e - head.accept_edge);
+      if (watching_result && head.id == watched_id) begin
+        $display("reset: first texel after reset taken at edge %0d, result at %0d, %0d cycles, %s", watched_edge, e,
+                 e - watched_edge, watched_lone ? "lone" : "with others behind it");
+        watching_result = 0;
+        ready_after_reset = 0;
+      end
+    end
+    if (watching_result &&
+        e - watched_edge > (watched_lone ? LONE_LATENCY_LIMIT - (bench_fault == "lone_short" ? 16 : 0) : BURST_LATENCY_LIMIT)) begin
+      fail($sformatf("no result %0d cycles after the first texel after reset, taken at edge %0d", e - watched_edge,
+                     watched_edge));
+      watching_result = 0;
+      ready_after_reset = 0;
     end
     result_held = res_valid && !res_ready;
     held_data = res_data;
@@ -331,6 +358,8 @@ module ntd_top_tb;
       fail("fill_ready high with no load armed");
     if (fill_ready && (model.load_grid == GRID_COARSE0 || model.load_grid == GRID_COARSE1) && last_fill_edge == e - 1)
       fail("fill_ready high in the cycle after a coarse beat");
+    if (e == load_accept_edge + (bench_fault == "fill_early" ? 2 : FILL_READY_AFTER_LOAD) && !outputs_low && !fill_ready)
+      fail($sformatf("fill_ready low at edge %0d, after the load taken at edge %0d", e, load_accept_edge));
     if (fill_transfer) begin
       problem = model.apply_fill(fill_data, e);
       if (problem != "")
@@ -351,13 +380,20 @@ module ntd_top_tb;
     end
 
     // request port
+    // req_ready is due five edges after rst_n is first sampled high, unless
+    // rst_n has fallen again since.
+    if (waiting_first_ready && !req_ready &&
+        (bench_fault == "ready_early" ? reset_samples[5:0] == 6'b011111 : reset_samples[6:0] == 7'b0111111))
+      fail($sformatf("req_ready low at edge %0d, %0d edges after rst_n was first sampled high at edge %0d", e,
+                     READY_AFTER_HIGH, high_edge));
     if (waiting_first_ready && req_ready) begin
       waiting_first_ready = 0;
       first_ready_edge = e;
       first_ready_taken = req_valid;
-      if (reset_count > 1)
-        $display("reset: rst_n sampled high from edge %0d, req_ready first high at %0d, earliest allowed %0d, request waiting %0d",
-                 high_edge, e, high_edge + 5, req_valid);
+      if (!req_valid || req_data[1:0] != 2'(KIND_TEXEL))
+        ready_after_reset = 0;
+      $display("reset: rst_n sampled high from edge %0d, req_ready first high at %0d, due at %0d, request waiting %0d",
+               high_edge, e, high_edge + READY_AFTER_HIGH, req_valid);
     end
     // A load with none armed waits only for the texels ahead of it to read
     // the latent buffer.
@@ -379,6 +415,16 @@ module ntd_top_tb;
       problem = model.apply_request(req_data, e, is_texel, id, tag, result, known, late);
       if (problem != "")
         fail(problem);
+      if (is_texel && watching_result)
+        watched_lone = 0;
+      if (is_texel && ready_after_reset && e == first_ready_edge) begin
+        watching_result = 1;
+        watched_lone = 1;
+        watched_id = id;
+        watched_edge = e;
+      end
+      if (req_data[1:0] == 2'(KIND_LOAD) && model.load_armed())
+        load_accept_edge = e;
       if (is_texel) begin
         expected_queue.push_back('{id: id, tag: tag, data: result, known: known, late: late, accept_edge: e});
         accept_edges.push_back(e);
@@ -410,8 +456,13 @@ module ntd_top_tb;
                       STALL_LIMIT, req_valid, req_ready, expected_queue.size()));
   endtask
 
+  // The run that opens with the minimum reset starts with rst_n high and
+  // drives its own opening reset.
   initial begin
-    rst_n = 0;
+    string name;
+    name = "";
+    void'($value$plusargs("test=%s", name));
+    rst_n = (name == "reset_min");
     req_valid = 0;
     req_data = '0;
     fill_valid = 0;
@@ -439,7 +490,10 @@ module ntd_top_tb;
     wait (settings_done);
     model_self_check();
     model.clear_statistics();
-    start_reset();
+    if (test_name == "reset_min")
+      start_minimum_reset();
+    else
+      start_reset();
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
@@ -448,6 +502,8 @@ module ntd_top_tb;
       "alternate": test_alternate();
       "backpressure": test_backpressure();
       "reset": test_reset();
+      "reset_min": test_reset_min();
+      "reset_sweep": test_reset_sweep();
       "shifts": test_shifts();
       "random": test_random();
       "model": ;

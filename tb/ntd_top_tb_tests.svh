@@ -180,6 +180,7 @@
     bit coarse_missing[2];
     int rows;
     int settings;
+    wait_load_done();
     rows = 0;
     settings = 0;
     for (int set = 0; set < 2; set++) begin
@@ -751,10 +752,43 @@
     endcase
   endfunction
 
+  // FIRST REQUEST AFTER RESET
+  // Queued while the logic is in reset, so that it waits for the first ready
+  // cycle. It reloads a latent grid that the reset left unknown, with its
+  // beats waiting at the fill port, or else sends a texel whose result is
+  // timed.
+  task automatic send_first_request();
+    bit fine_missing;
+    int coarse_missing;
+    if (bench_fault == "no_waiting")
+      return;
+    fine_missing = 0;
+    coarse_missing = -1;
+    for (int y = 0; y < 32; y++)
+      for (int x = 0; x < 32; x++)
+        if (!model.fine_known[y][x])
+          fine_missing = 1;
+    for (int region = 1; region >= 0; region--)
+      for (int y = 0; y < 16; y++)
+        for (int x = 0; x < 16; x++)
+          if (!model.coarse_known[region][y][x])
+            coarse_missing = region;
+    if (fine_missing)
+      send_load(GRID_FINE);
+    else if (coarse_missing >= 0)
+      send_load(GRID_COARSE0 + coarse_missing);
+    else if (model.network_known(0))
+      send_texel(random_texel(0, 1'(rng.random_below(2))));
+    else if (model.network_known(1))
+      send_texel(random_texel(1, 1'(rng.random_below(2))));
+    else
+      send(load_packet(GRID_NONE, rng.random96()));
+  endtask
+
   // Waits for a cycle that meets the condition and drops rst_n at a random
   // point in it. rst_n rises low_edges edges later, no earlier in its cycle,
-  // so it is low for at least low_edges periods. An optional packet is queued
-  // once the logic is in reset, so that it waits for the first ready cycle.
+  // so it is low for at least low_edges periods. A packet is queued once the
+  // logic is in reset, so that it waits for the first ready cycle.
   task automatic pulse_reset(int condition, int low_edges, bit send_during, bit [95:0] packet);
     int fall;
     int rise;
@@ -775,16 +809,19 @@
     #(real'(fall - 250) / 1000.0 * period_ns) rst_n = 0;
     repeat (low_edges) @(posedge clk);
     #(real'(rise) / 1000.0 * period_ns) rst_n = 1;
-    if (send_during) begin
-      while (!in_reset)
-        @(posedge clk);
+    while (!in_reset)
+      @(posedge clk);
+    if (send_during)
       send(packet);
-    end
+    else
+      send_first_request();
   endtask
 
-  // A load armed by the request that waited through the reset gets fresh beats.
+  // A load armed by the request that waited through the reset gets fresh beats,
+  // unless its beats were queued with it.
   task automatic wait_ready_after_reset();
     int waited;
+    int missing;
     waited = 0;
     while (reset_count == pulse_reset_count || in_reset || waiting_first_ready) begin
       @(posedge clk);
@@ -792,9 +829,14 @@
       if (waited > 1000)
         fatal("req_ready did not rise within 1000 cycles of a reset");
     end
-    if (model.load_armed())
-      for (int b = model.load_beat; b < load_beats(model.load_grid); b++)
+    if (model.load_armed()) begin
+      missing = load_beats(model.load_grid) - model.load_beat - fill_queue.size() - int'(fill_valid && !fill_taken);
+      for (int b = 0; b < missing; b++)
         fill_queue.push_back(rng.random128());
+    end
+    check_first_access($sformatf("reset %0d", reset_count - 1));
+    while (watching_result)
+      @(posedge clk);
   endtask
 
   task automatic check_first_access(string label);
@@ -825,7 +867,6 @@
     next_tag++;
     pulse_reset(WHEN_ANY, 4, 1, texel_packet(texel));
     wait_ready_after_reset();
-    check_first_access("quiet reset");
     send_texels(12);
     wait_quiet(100);
 
@@ -843,7 +884,6 @@
     wait_texels(texels_accepted + 20);
     pulse_reset(WHEN_REQUEST_TAKEN, 4, 0, '0);
     wait_ready_after_reset();
-    check_first_access("reset during a request transfer");
     send_texels(12);
     wait_drained();
 
@@ -853,7 +893,6 @@
     pulse_reset(WHEN_REQUEST_HELD, 4 + rng.random_below(3), 0, '0);
     ready_hold_low = 0;
     wait_ready_after_reset();
-    check_first_access("reset during a held request");
     send_texels(12);
     wait_drained();
     ready_hold_low = 1;
@@ -940,4 +979,195 @@
     if (results_unknown > allowed_unknown)
       fail($sformatf("%0d results read contents that a reset left unknown, at most %0d expected", results_unknown,
                      allowed_unknown));
+  endtask
+
+  // MINIMUM RESET
+  // rst_n is low for the minimum of 4 cycles, but the simulator cannot make
+  // the edges beside its transitions miss it. The fall is moved to 5% of a
+  // period after one edge and the rise to 12% before the fourth edge after
+  // it, so only three edges sample it low, as in the worst case in silicon.
+  task automatic minimum_reset();
+    @(posedge clk);
+    #(0.05 * period_ns) rst_n = 0;
+    repeat (3) @(posedge clk);
+    #(0.88 * period_ns) rst_n = 1;
+  endtask
+
+  // Traffic is queued only once the bench has seen the reset act, because the
+  // bench empties its queues at that edge.
+  task automatic start_minimum_reset();
+    repeat (8) @(posedge clk);
+    minimum_reset();
+    while (!in_reset)
+      @(posedge clk);
+  endtask
+
+  // Cuts traffic at a cycle that meets the condition with a minimum reset.
+  task automatic cut_with_minimum_reset(int condition);
+    int waited;
+    waited = 0;
+    pulse_reset_count = reset_count;
+    forever begin
+      @(posedge clk);
+      #(0.25 * period_ns);
+      if (reset_condition(condition))
+        break;
+      waited++;
+      if (waited > 3000)
+        fatal("reset condition never met");
+    end
+    minimum_reset();
+    while (!in_reset)
+      @(posedge clk);
+    send_first_request();
+    wait_ready_after_reset();
+  endtask
+
+  task automatic test_reset_min();
+    int first_beats;
+    int unknown_before;
+    flush_on_reset = 1;
+    setup_block(1);
+    send_texels(24);
+    wait_drained();
+
+    // fine load with texels behind it
+    send_load(GRID_FINE);
+    send_texels(4);
+    first_beats = beats_accepted;
+    while (beats_accepted < first_beats + 80)
+      @(posedge clk);
+    cut_with_minimum_reset(WHEN_FILL_TAKEN);
+    reload_unknown();
+    send_texels(12);
+    wait_drained();
+
+    // results waiting and requests held behind them
+    ready_hold_low = 1;
+    send_texels(40);
+    wait_texels(texels_accepted + 20);
+    cut_with_minimum_reset(WHEN_RESULT_HELD);
+    ready_hold_low = 0;
+    send_texels(12);
+    wait_drained();
+
+    // weight, bias and shift writes between texels
+    for (int row = 0; row < 16; row++) begin
+      for (int quarter = 0; quarter < 4; quarter++)
+        send_quarter(0, rng.random_below(64), quarter);
+      send_texel(random_texel(1'(rng.random_below(2)), 1'(rng.random_below(2))));
+    end
+    send_biases(0, 0);
+    while (request_queue.size() > 60)
+      @(posedge clk);
+    cut_with_minimum_reset(WHEN_REQUEST_TAKEN);
+    wait_drained();
+    reload_unknown();
+    send_texels(12);
+    wait_drained();
+
+    // random traffic on all three ports
+    request_gap_percent = 20;
+    fill_gap_percent = 20;
+    ready_percent = 70;
+    send_load(GRID_COARSE1);
+    for (int i = 0; i < 60; i++)
+      send_random_packet(0, 0);
+    repeat (rng.random_range(50, 250)) @(posedge clk);
+    cut_with_minimum_reset(WHEN_ANY);
+    wait_drained();
+    reload_unknown();
+    request_gap_percent = 0;
+    fill_gap_percent = 0;
+    ready_percent = 100;
+    unknown_before = results_unknown;
+    send_texels(16);
+    wait_drained();
+    if (results_unknown != unknown_before)
+      fail("texels after the reload read unknown contents");
+    $display("reset_min: %0d results read contents that a reset left unknown", results_unknown);
+  endtask
+
+  // RESET SWEEP
+  localparam int SWEEP_TEXEL = 0;
+  localparam int SWEEP_WEIGHT = 1;
+  localparam int SWEEP_BEAT = 2;
+  localparam int SWEEP_RESULT = 3;
+
+  // A transfer is set up for edge T, five edges after the start, and rst_n
+  // falls after edge T - 5 + offset, so that reset is applied at edge
+  // T + offset. Offsets 0 and 1 meet the closed handshake, so the transfer
+  // waits through reset instead.
+  task automatic sweep_reset(int port, int offset);
+    int fall;
+    int rise;
+    case (port)
+      SWEEP_BEAT: begin
+        send(load_packet(GRID_COARSE0, rng.random96()));
+        for (int b = 0; b < 6; b++)
+          fill_queue.push_back(rng.random128());
+        wait_sent();
+        while (fill_queue.size() > 0 || (fill_valid && !fill_taken))
+          @(posedge clk);
+        repeat (3) @(posedge clk);
+      end
+      SWEEP_RESULT: begin
+        ready_hold_low = 1;
+        send_texel(random_texel(0, 0));
+        while (!res_valid)
+          @(posedge clk);
+        repeat (2) @(posedge clk);
+      end
+      default: ;
+    endcase
+    $display("sweep: %s, reset applied %0d edges after the transfer edge",
+             port == SWEEP_TEXEL ? "texel request" : port == SWEEP_WEIGHT ? "weight beat" :
+             port == SWEEP_BEAT ? "coarse beat" : "waiting result", offset);
+
+    pulse_reset_count = reset_count;
+    fall = rng.random_range(300, 800);
+    rise = rng.random_range(fall, 860);
+    for (int j = 0; j <= offset + 4 || j <= 4; j++) begin
+      @(posedge clk);
+      if (j == 4)
+        case (port)
+          SWEEP_TEXEL: send_texel(random_texel(1'(rng.random_below(2)), 1'(rng.random_below(2))));
+          SWEEP_WEIGHT: send_quarter(1'(rng.random_below(2)), rng.random_below(64), rng.random_below(4));
+          SWEEP_BEAT: fill_queue.push_back(rng.random128());
+          default: ready_hold_low = 0;
+        endcase
+      if (j == offset)
+        #(real'(fall) / 1000.0 * period_ns) rst_n = 0;
+      if (j == offset + 4)
+        #(real'(rise) / 1000.0 * period_ns) rst_n = 1;
+    end
+    while (!in_reset)
+      @(posedge clk);
+    send_first_request();
+    wait_ready_after_reset();
+    reload_unknown();
+    if (port != SWEEP_TEXEL)
+      send_texels(1);
+    wait_quiet(QUIET_CYCLES + 2);
+  endtask
+
+  task automatic test_reset_sweep();
+    int unknown_before;
+    flush_on_reset = 1;
+    setup_block(1);
+    wait_quiet(QUIET_CYCLES + 2);
+    for (int offset = 0; offset < 5; offset++)
+      sweep_reset(SWEEP_TEXEL, offset);
+    for (int offset = 0; offset < 6; offset++)
+      sweep_reset(SWEEP_WEIGHT, offset);
+    for (int offset = 0; offset < 5; offset++)
+      sweep_reset(SWEEP_BEAT, offset);
+    for (int offset = 0; offset < 4; offset++)
+      sweep_reset(SWEEP_RESULT, offset);
+    unknown_before = results_unknown;
+    send_texels(12);
+    wait_drained();
+    if (results_unknown != unknown_before)
+      fail("texels after the sweep read unknown contents");
+    $display("reset_sweep: %0d results read contents that a reset left unknown", results_unknown);
   endtask
