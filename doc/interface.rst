@@ -132,7 +132,9 @@ the one with the lower address in ``fill_data[63:0]``.
 
 A load is armed when it is accepted, which needs every earlier load to be
 finished. ``fill_ready`` is high only while a load is armed and its
-last beat has not been accepted. Fill beats offered with no load armed
+last beat has not been accepted. It rises no later than the third rising
+edge after the edge at which the load is accepted, so a beat that waits at
+the port is taken at that edge at the latest. Fill beats offered with no load armed
 wait. A second load waits at the port until the earlier load's last beat is
 written, so fill beats always go to the only unfinished load.
 
