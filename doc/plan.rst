@@ -790,13 +790,14 @@ routing.
 Reset cases
 ~~~~~~~~~~~
 
-The block has one reset input, so every reset below acts alone and no
-case has two resets together. The column and tile resets are derived
-from ``rst_n``, and only the tile testbench drives a tile's reset on its
-own. The table gives the run that drives each reset case of the
-requirements. Sign-off's gate-level check repeats every testbench run on
-the synthesized and final netlists from three random starts and from all
-ones. In top-signoff-1 it passed for all ten top runs on both netlists.
+The block has one reset input, so every reset below acts alone and no case
+has two resets together. The column and tile resets are derived from
+``rst_n``, and only the tile testbench drives a tile's reset on its own.
+The table gives the run that drives each reset case of the requirements.
+Sign-off's gate-level check repeats every testbench run on the synthesized
+and final netlists from three random starts and from all ones. In
+top-signoff-1 it passed for the ten top runs of that time, before ``reset_min``
+and ``reset_sweep`` were added.
 
 =========================  ======================  ==================================================  ============================================
 Case                       Run                     What the run does                                   Open
@@ -822,50 +823,55 @@ Mid-traffic, tile          tile ``reset``          Resets of 4 and 20 cycles cut
                                                    80 and 50, one falls two cycles after a wave's
                                                    last row so that its result is lost, and 16 resets
                                                    of one cycle follow.
-First cycle, request port  top ``reset``           A texel sent during a quiet reset of 4 cycles, and  The testbench does not fail a late rise of
-                                                   the requests that wait through the resets in a      ``req_ready``, and it requires a waiting
-                                                   request transfer and in a waiting request, must be  request at the first ready cycle after 3 of
-                                                   taken in the first cycle with ``req_ready`` high.   its 13 resets only.
-                                                   The run prints the first ready edge of each reset
-                                                   beside the earliest allowed one, five edges after
-                                                   ``rst_n`` is first sampled high. At seed 1 all 13
-                                                   resets after the opening one match.
-First cycle, fill, result  top ``reset``           ``fill_ready`` must stay low until a load is        No check requires the waiting beat to be
-                                                   armed, and the testbench fails it when high with    taken in the first ``fill_ready`` cycle.
-                                                   none armed. After the fill-port resets the reloads
-                                                   queue their beats with the load, so a beat waits
-                                                   when ``fill_ready`` first rises. ``res_ready`` is
-                                                   high through and after these resets.
+First cycle, request port  top ``reset``,          After every reset but the opening one of these      The opening reset of each run is not checked
+                           ``reset_min``,          runs, a request is queued while reset acts and      for a waiting request.
+                           ``reset_sweep``         must be taken in the first cycle with
+                                                   ``req_ready`` high. In every run the testbench
+                                                   fails ``req_ready`` still low five edges after
+                                                   ``rst_n`` is first sampled high, unless ``rst_n``
+                                                   has fallen again.
+First cycle, fill, result  top ``reset``,          Where a reset left a latent grid unknown, the       none
+                           ``reset_min``,          first request after it reloads that grid with its
+                           ``reset_sweep``         beats already waiting. Every accepted load must
+                                                   raise ``fill_ready`` by the third edge after its
+                                                   acceptance (interface specification, Latent load).
+                                                   Otherwise the first request is a texel with
+                                                   ``res_ready`` held high, and a lone one must give
+                                                   its result within 128 cycles (120 measured at seed
+                                                   1).
 First cycle, tile          tile ``reset_rows``     Rows go on through three resets of 4 cycles and     none
                                                    into each release cycle, and after the third the
                                                    next wave's first row comes in the release cycle.
                                                    No row of a wave whose vector was dropped may give
                                                    a result.
-Minimum from random start  ``reset-x``             ``reset-x`` holds ``rst_n`` low for 4 cycles from   No run sends traffic after a 4-cycle reset
-                           (``ntd_top_rtl``,       an all-unknown start with no traffic. It checks     from a random start. Every reset of the top
-                           ``ntd_top_netlist``),   that ``req_ready``, ``fill_ready`` and              is sampled low at 4 edges or more, so no run
-                           top ``reset`` at gate   ``res_valid`` are known in every cycle and low      applies reset for only 3 cycles, the worst
-                           level                   while reset acts, and that ``req_ready`` rises.     case of the minimum length (see Reset). The
-                                                   Sign-off's gate-level check starts every top run    tile's opening one-cycle reset (tile
-                                                   from random states, but the top testbench's         ``reset_min``) starts from zeros under the
-                                                   opening reset is 6 cycles long, and its 4-cycle     simulator, and from random states only in
-                                                   resets start from a state that traffic has set.     sign-off's gate-level check.
-                           tile ``reset_min``      The tile run ``reset_min`` opens with a one-cycle
-                                                   reset over junk buses, and one-cycle resets cut
-                                                   six waves at random offsets, each followed by a
-                                                   wave that must give its result.
-Each cycle of a transfer   top ``reset``           For each handshake state (request, beat and         Reset does not act in each cycle of a
-                                                   result, each taken and waiting) ``rst_n`` falls     transfer. No run sweeps the applying edge
-                                                   once, in the first cycle in which it occurs, 30%    across a request's intake, a coarse beat's
-                                                   to 80% of the period after the rising edge. The     two write cycles, a weight beat's
-                                                   next edge is the first to sample ``rst_n`` low, so  read-modify-write or a waiting result. The
-                                                   reset always acts four edges after the chosen       only sweep is in the tile ``reset`` run
-                                                   transfer. Transfers at the three edges between      (one-cycle resets at 14 consecutive offsets
-                                                   happen only as traffic allows, and the run has one  across the layer-3 read-out and the result),
-                                                   seed.                                               inside the tile rather than at a port.
+Minimum from random start  top ``reset_min``,      ``reset_min`` starts with ``rst_n`` high and opens  Under the simulator ``reset_min`` starts
+                           ``reset-x``             with a reset of 3.83 periods that only three edges  from zeros. Random starts come only from
+                           (``ntd_top_rtl``,       sample low, the worst case of the minimum length    sign-off's gate-level check, which has not
+                           ``ntd_top_netlist``),   (see Reset). It then cuts a fine load, waiting      been run on ``reset_min`` and
+                           tile ``reset_min``      results, weight writes with texels between them     ``reset_sweep``.
+                                                   and random traffic on all three ports, each with
+                                                   the same short reset, and checks every later
+                                                   result. ``reset-x`` holds ``rst_n`` low for 4
+                                                   cycles from an all-unknown start and checks that
+                                                   the handshake outputs are known and low while
+                                                   reset acts. The tile ``reset_min`` run does the
+                                                   same with one-cycle resets.
+Each cycle of a transfer   top ``reset_sweep``,    ``reset_sweep`` sets up a transfer for a known      Each run has one seed. The sweep covers one
+                           top ``reset``           edge and moves the edge that applies reset across   coarse beat, not both latents of every beat
+                                                   it: offsets 0 to 4 for a texel request, 0 to 5 for  position.
+                                                   a weight beat's read-modify-write, 0 to 4 for a
+                                                   coarse beat and 0 to 3 for a waiting result. At
+                                                   offsets 0 and 1 the handshake is already closed,
+                                                   so the transfer waits through the reset instead.
+                                                   Contents lost are reloaded and 12 texels are
+                                                   checked at the end. The ``reset`` run lets
+                                                   ``rst_n`` fall once in each handshake state.
 =========================  ======================  ==================================================  ============================================
 
-The open cases need testbench changes, which have not been made.
+All twelve top runs pass the bench check under the simulator. Each new
+check was seen to fail once with a testbench fault switched on by a plusarg
+that no listed run sets (``+fault=ready_early``, ``fill_early``,
+``lone_short``, ``no_waiting``).
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
