@@ -8,8 +8,8 @@ request, fill and result ports of the interface specification, which
 also gives every port's behaviour. These notes cover what the integrator
 places, connects and times.
 
-The figures below are measured on the routed layout of run top-route-8
-(sign-off top-signoff-2, flat checks flat-3) unless marked planned. ``make handoff`` writes every view into
+The figures below are measured on the routed layout of run top-route-11
+(sign-off top-signoff-3, flat checks flat-4) unless marked planned. ``make handoff`` writes every view into
 ``build/handoff``.
 
 Views
@@ -134,11 +134,11 @@ Clock
 ``clk`` is the only clock, at 709 ps in function and up to 100 MHz in
 scan shift. The block has no generated clock and drives no clock out.
 Insertion delay from the ``clk`` pin to the block's registers, counted
-flat through the tiles, is 305.9 to 444.0 ps at SS, 235.1 to 339.7 ps at
-TT and 195.4 to 282.2 ps at FF (limit 640 ps). Skew between register and
+flat through the tiles, is 321.2 to 451.2 ps at SS, 247.4 to 345.2 ps at
+TT and 205.2 to 287.2 ps at FF (limit 640 ps). Skew between register and
 SRAM clock pins that share a path is 111.8 ps at SS in the timer's own
 count with uncertainty, within the limit of 120 ps. Clock slew is at
-most 75.4 ps at SS against the constraints' 100 ps.
+most 77.3 ps at SS against the constraints' 100 ps.
 
 The port budgets below count from the mean clock arrival at the block's
 registers. The shader core's tree should therefore drive the ``clk`` pin
@@ -170,11 +170,11 @@ notch, and the shader core's grid connects to them. Inside the block the
 static drop from those straps to the cells is at most 3% a rail, 1% in
 the tile and 2% at the top, so the shader core's own drop adds to that.
 
-The block draws 268.1 mW at TT on the workload (top-signoff-2), each
+The block draws 267.8 mW at TT on the workload (top-signoff-3), each
 tile counted at the power of its own sign-off run, 14.7 mW
-(tile-signoff-4). The top's static drop is 1.42% (9.9 mV) of its 2%
-share and the tile's 0.47% of its 1%, so the block uses at most 1.9% of
-the 3%, worst at the tiles of column c0. The SRAMs' power rests on their
+(tile-release-2). The top's static drop is 1.50% (10.5 mV) on each rail
+of its 2% share, worst at a clock buffer in the east of the strip, and
+the tile's 0.47% of its 1%, so the block uses at most 1.97% of the 3%. The SRAMs' power rests on their
 typical-only views and is an estimate.
 
 Port timing
@@ -198,13 +198,8 @@ Ports                                      Dir    Outside             Inside the
 
 Every port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
 
-Not yet delivered
------------------
+Open items
+----------
 
-* A clean DRC at the top: top-signoff-2 found one marker
-  (``V0.M1.AUX.3`` at (204.85, 6.34) um, a router patch on an M1 pin) in
-  the 250 windows it read. It is pending.
-* The grid's straps and the top's LEF reach 9 to 23 nm past the die's
-  south and north edges (``make lef-check``). It is pending.
-* A whole top sign-off that passes: the top is not signed off.
-* A check of the hand-off views by a tool of the shader core's flow.
+The release note (``doc/release.rst``, Open items) lists what stays
+open at release 1.0.

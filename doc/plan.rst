@@ -676,17 +676,19 @@ Load                 Number  Each (mW)    Source
 ===================  ======  ===========  ========================
 ``fakeram_256x64``   6       2.0          listed in the limits
 ``fakeram7_64x256``  2       2.5          listed in the limits
-``ntd_tile``         12      14.1         tile-signoff-3
+``ntd_tile``         12      14.7         tile-release-2
 ===================  ======  ===========  ========================
 
 The tile's figure is its workload power at TT from its own sign-off run,
-which also read a drop of 0.42% inside the tile. Twelve tiles draw about
-169 mW, ten times the SRAMs' 17 mW, so the top's drop is set by the
-tiles. The top's sign-off (top-signoff-1) counted 259.6 mW for the whole
-block and read a drop of 2.33% on VDD and 2.11% on VSS, over the top's
-share of 2%. The worst drops sit at the tile centres of column c0, and
-the grid between the M9 straps and the tiles' M6 pins (M7 straps 0.544 um
-wide at a 21.6 um pitch) has not yet been made denser.
+which also read a drop of 0.47% inside the tile. Twelve tiles draw about
+176 mW, ten times the SRAMs' 17 mW, so the top's drop is set by the
+tiles. The first top sign-off (top-signoff-1) read 2.33% on VDD and
+2.11% on VSS, over the top's share of 2%, at the tile centres of column
+c0. The top's M7 straps now run in eight pairs per tile pitch (13.422 um)
+with one pair astride each tile's middle (``runs/top_ir_grid.rst``).
+The top's sign-off then read 1.42% (top-signoff-2), and on the final
+layout 1.50% on each rail (10.5 mV) for 267.8 mW, worst at a clock
+buffer in the east of the strip (top-signoff-3).
 
 Timing budgets
 --------------
@@ -846,9 +848,9 @@ First cycle, tile          tile ``reset_rows``     Rows go on through three rese
                                                    a result.
 Minimum from random start  top ``reset_min``,      ``reset_min`` starts with ``rst_n`` high and opens  Under the simulator ``reset_min`` starts
                            ``reset-x``             with a reset of 3.83 periods that only three edges  from zeros. Random starts come only from
-                           (``ntd_top_rtl``,       sample low, the worst case of the minimum length    sign-off's gate-level check, which has not
-                           ``ntd_top_netlist``),   (see Reset). It then cuts a fine load, waiting      been run on ``reset_min`` and
-                           tile ``reset_min``      results, weight writes with texels between them     ``reset_sweep``.
+                           (``ntd_top_rtl``,       sample low, the worst case of the minimum length    sign-off's gate-level check, which passed
+                           ``ntd_top_netlist``),   (see Reset). It then cuts a fine load, waiting      both new runs in top-release-1.
+                           tile ``reset_min``      results, weight writes with texels between them
                                                    and random traffic on all three ports, each with
                                                    the same short reset, and checks every later
                                                    result. ``reset-x`` holds ``rst_n`` low for 4

@@ -40,6 +40,11 @@ flat-3          433bf78    flat        -7.7     -13.6   +4.0   n/a       n/a    
 top-route-9     8af6038+   route       n/a      n/a     n/a    0         43     n/a         ``top_route_closure.rst``
 top-route-10    fea90be    ECO         +12.7    0       +7.3   0         0      9,661       ``top_route_closure.rst``
 top-route-11    9c7dc8a    ECO         +19.6    0       +7.3   0         0      9,659       ``top_route_closure.rst``
+flat-4          9c7dc8a    flat        +16.5    0       +7.3   n/a       n/a    n/a         ``top_route_closure.rst``
+top-drc-3       9c7dc8a    drc         n/a      n/a     n/a    n/a       0      n/a         ``top_route_closure.rst``
+top-signoff-3   ec50169    sign-off    +24.1    0       +7.2   n/a       0      9,672       ``top_route_closure.rst``
+tile-release-2  be4ace6    release     +20.0    0       +4.0   n/a       0      3,401       ``../doc/release.rst``
+top-release-1   706944d    release     +24.1    0       +7.2   n/a       0      9,672       ``../doc/release.rst``
 ==============  =========  ==========  =======  ======  =====  ========  =====  ==========  ===========================
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each

@@ -165,3 +165,37 @@ Cells, final                            58,454          58,414
 ======================================  ==============  ==============
 
 The LEF check (``make lef-check``) passes its outline on ``top-route-11``.
+
+Sign-off of top-route-11
+------------------------
+
+``top-drc-3`` ran the DRC deck alone (``signoff run --only drc``) on
+``top-route-11``. No judged marker was left in the 250 windows it read,
+and its only failure was the pending row for the old marker, under which
+nothing failed::
+
+    FAIL  drc          3 of 4 items passed, 2540 s
+            fail pending/rule/V0.M1.AUX.3: nothing fails under the pending row
+            ntd_top:drc:rule/V0.M1.AUX.3: remove the row
+
+``flat-4`` is ``make own-checks`` on the same layout, with the flat
+session now counting the port budgets from the strip's register as the
+top does. Every check passed and every negative twin failed as it must.
+Flat setup is +16.5 ps at SS (port paths +27.9 ps, strip +78.6 ps, hops
++265.1 ps) and hold +7.3 ps at FF.
+
+``top-signoff-3`` is the whole top sign-off with ``--record``. It read
+the pending list before the DRC row was removed, so its DRC check failed
+on that row in the same way. The other 29 checks passed::
+
+    PASS  slack        setup/func/SS 0.024112 ns, u_sample.product[2] to u_sample.fine_address[3]
+                       hold/func/FF 0.007172 ns, u_latent_buf.carry_out[34] to a wave queue SI
+    PASS  electrical   slew/func/SS 0 pins over; worst rebuffer3757/A 0.1939 ns (at most 0.2)
+    PASS  ir           drop/VDD 1.5023 %, drop/VSS 1.497 % (at most 2), 10.5 mV
+    PASS  power        267.8 mW on the run test=workload, mode func, corner TT
+    SIGNOFF FAIL ntd_top (not signed off): 29 passed; failed: drc
+
+The worst drop moved from the tiles of column c0 (1.42% in
+``top-signoff-2``) to a clock buffer in the east of the strip, 11.6 um
+above the south edge, where the bottom row and its rail are now gone. We
+have not split this drop by layer.

@@ -12,49 +12,51 @@ and closed for hold at FF.
 
 ![Routed top level: twelve tiles in four columns, the notch to the northeast, SRAMs in the south strip](doc/images/ntd_top_route.png)
 
-**Status: not signed off.** The tile passes its whole sign-off
-(`SIGNOFF PASS`, tile-signoff-4 at 4461400) and the release bars
-(tile-release-1). The top is rebuilt from the
-committed scripts through routing, the ECO stage and GDS (top-route-8),
-and its whole sign-off (top-signoff-2, layout at c69b159) passes 28
-checks, the static drop, timing at SS and FF in both modes, LVS, gate-level
-simulation, mutants and the die area goal among them. It fails on one
-DRC marker (`V0.M1.AUX.3`, a router patch on an M1 pin in the strip),
-which stands in `signoff/pending` with its cause. Flat timing misses by
-7.7 ps on the `res_ready` input, whose port budget flat timing counts
-from a later reference than the top does; that also stands in
-`signoff/pending`. The other own checks pass. The RTL is frozen at
-commit 3b807b7, with one later change to an assertion (see
-`doc/plan.rst`, section RTL freeze).
+**Status: both levels signed off under the release bars (release 1.0).** The tile
+passes its whole sign-off under the release bars (tile-release-2,
+`SIGNOFF PASS`, 29 checks, at be4ace6 in a clean clone). The top is
+rebuilt from the committed scripts (top-route-11). Its whole sign-off
+with `--record` (top-signoff-3, 9dda016's figures) passed 29 checks and
+failed only on a pending DRC row that its own DRC found nothing under,
+which was removed during the run. Its whole sign-off under the release
+bars, in a clean clone, gives `SIGNOFF PASS` (top-release-1, 31 checks,
+at 706944d), with its figures within 2% of the record. The project's
+own checks pass on the same layout (flat-4, and again in that clone). Release 1.0 is described in
+[doc/release.rst](doc/release.rst). The RTL is frozen at commit 3b807b7,
+with one later change to an assertion (see `doc/plan.rst`, section RTL
+freeze).
 
 ## Targets and results
 
 Each figure names its run (`runs/README.rst`). Flat and clock figures
-come from `make own-checks` on the layout of top-route-8 (flat-3), the
-layout that top-signoff-2 read.
+come from `make own-checks` on the layout of top-route-11 (flat-4), the
+layout that top-signoff-3 read.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, functional mode, SS | 709 ps | tile +20.0 ps; top +40.4 ps (both sign-off); flat -7.7 ps on `res_ready` (pending), register paths +50.3 ps | tile-signoff-4; top-signoff-2; flat-3 |
-| Hold at FF | 0 ps slack | tile +4.0 ps; top +1.8 ps (both sign-off); flat +4.0 ps | tile-signoff-4; top-signoff-2; flat-3 |
-| Tile-to-tile hops, flat | setup and hold met | setup +263.1 ps at SS, hold +57.5 ps at FF | flat-3 |
-| Straight crossings | every hop one straight M5 wire | 4,776 of 4,776 | top-route-8 |
-| Texel interval, sustained | at most 8 cycles | 8 (one set and alternating sets) | top bench |
-| Texel latency, lone texel, idle block | at most 128 cycles | 120 | top bench |
-| Tile utilization | 66% | 66.8% placed, 70.8% routed | tile-signoff-4 |
-| Strip utilization | 60% | 63.7% placed | top-route-8 |
-| Die area | tile 4,936.3 um2; top 120,868 um2 | 4,936.2 um2; 120,867.8 um2 | tile-signoff-4; top-signoff-2 |
-| SLVT share | at most 25% of cells | tile 3.0%; top 6.7% | tile-signoff-4; top-route-8 |
-| Hold buffers | under 7% of cell area | tile 4.06%; top 1.31% | tile-signoff-4; top-route-8 |
-| Clock slew, flat | 100 ps (constraints) | 75.4 ps at SS, 66.5 ps at FF, worst at a tile's root buffer | flat-3 |
-| Tile clock-pin match, flat | 20 ps | 15.1 ps at SS, 11.9 at TT, 10.5 at FF | flat-3 |
-| Skew at the registers, flat | 120 ps | 111.8 ps at SS between register and SRAM clock pins that share a path (the timer's own count, uncertainty included); 138.1 ps if clock gates are counted too, which the target leaves out (`doc/plan.rst`, Clocking) | flat-3 |
-| Insertion delay, flat | at most 640 ps | 444.0 ps at SS, 282.2 ps at FF | flat-3 |
-| Scan chains | 16, balanced within 10% | 4,173 to 4,177 flip-flops, all 16 flushed | top-route-8 |
-| Static IR drop | 1% tile, 2% top | tile 0.47%; top 1.42% (9.9 mV) | tile-signoff-4; top-signoff-2 |
-| Power, workload at TT | (feeds the drop) | tile 14.7 mW; top 268.1 mW with twelve tiles | tile-signoff-4; top-signoff-2 |
-| Cells | about 25,000 a tile | 21,682 a tile placed (LANES = 32); 59,056 at the top | tile-signoff-4; top-signoff-2 |
-| DRC | no marker beyond a stock block's | tile 0 in 36 of 50 windows in each of four draws; top 1 in 250 of 1,247 windows (pending) | tile-signoff-4, drc seeds 2 to 4; top-signoff-2 |
+| Setup, functional mode, SS | 709 ps | tile +20.0 ps; top +24.1 ps (both sign-off); flat +16.5 ps, port paths +27.9 ps | tile-release-2; top-signoff-3; flat-4 |
+| Hold at FF | 0 ps slack | tile +4.0 ps; top +7.2 ps (both sign-off); flat +7.3 ps | tile-release-2; top-signoff-3; flat-4 |
+| Tile-to-tile hops, flat | setup and hold met | setup +265.1 ps at SS, hold +59.6 ps at FF | flat-4 |
+| Straight crossings | every hop one straight M5 wire | 4,776 of 4,776 | flat-4 |
+| Texel interval, sustained | at most 8 cycles | 8 (one set and alternating sets) | top-signoff-3 (bench) |
+| Texel latency, lone texel, idle block | at most 128 cycles | 120 | top-signoff-3 (bench) |
+| Tile utilization | 66% | 66.8% placed | flat-4 |
+| Strip utilization | 60% | 62.9% placed | flat-4 |
+| Die area | tile 4,936.3 um2; top 120,868 um2 | 4,936.2 um2; 120,868 um2 | tile-release-2; top-signoff-3 |
+| SLVT share | at most 25% of cells | tile 3.0%; top 6.6% | flat-4 |
+| Hold buffers | under 7% of cell area | tile 4.06%; top 1.13% | flat-4 |
+| Clock slew, flat | 100 ps (constraints) | 77.3 ps at SS, 70.8 ps at FF, worst at the west trunk buffer | flat-4 |
+| Tile clock-pin match, flat | 20 ps | 15.9 ps at SS, 12.1 at TT, 10.6 at FF | flat-4 |
+| Skew at the registers, flat | 120 ps | 111.8 ps at SS between register and SRAM clock pins that share a path (the timer's own count, uncertainty included); 159.1 ps if clock gates are counted too, which the target leaves out (`doc/plan.rst`, Clocking) | flat-4 |
+| Insertion delay, flat | at most 640 ps | 451.2 ps at SS, 287.2 ps at FF | flat-4 |
+| Scan chains | 16, balanced within 10% | 4,173 to 4,177 flip-flops, all 16 flushed | flat-4 |
+| Static IR drop | 1% tile, 2% top | tile 0.47%; top 1.50% VDD and VSS (10.5 mV) | tile-release-2; top-signoff-3 |
+| Power, workload at TT | (feeds the drop) | tile 14.7 mW; top 267.8 mW with twelve tiles | tile-release-2; top-signoff-3 |
+| Cells | about 25,000 a tile | 21,682 a tile placed (LANES = 32); 58,414 at the top | flat-4; top-route-11 |
+| DRC | no marker beyond a stock block's | tile 0 in 36 of 50 windows in each of four draws; top 0 in 250 of 1,247 windows (one draw) | tile-release-2, drc seeds 2 to 4; top-signoff-3 |
+
+What stays open is listed under Open items in [doc/release.rst](doc/release.rst)
+and in `signoff/pending`.
 
 ## Using it
 
