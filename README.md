@@ -16,7 +16,7 @@ and closed for hold at FF.
 passes its whole sign-off under the release bars (tile-release-2,
 `SIGNOFF PASS`, 29 checks, at be4ace6 in a clean clone). The top is
 rebuilt from the committed scripts (top-route-11). Its whole sign-off
-with `--record` (top-signoff-3, 9dda016's figures) passed 29 checks and
+with `--record` (top-signoff-3, recorded in 9dda016) passed 29 checks and
 failed only on a pending DRC row that its own DRC found nothing under,
 which was removed during the run. Its whole sign-off under the release
 bars, in a clean clone, gives `SIGNOFF PASS` (top-release-1, 31 checks,
