@@ -3,8 +3,9 @@ Bandura-NTD release 1.0
 
 Release 1.0 hands Bandura-NTD to the shader core owner and to chip
 integration: the hardened top ``ntd_top`` with twelve copies of the
-hardened tile ``ntd_tile`` and eight SRAMs, in ASAP7 at 709 ps. The
-release is tagged ``v1.0`` on main. Its layouts and views were built in
+hardened tile ``ntd_tile`` and eight SRAMs, in ASAP7 at 709 ps. Release
+1.0 is commit 911ac87 of main, tagged ``v1.0``. The commit that writes
+this sentence into the note changes nothing else. The layouts and views were built in
 a clean clone at commit ec50169. The commits after it up to the tag
 change no RTL, constraint or flow script. They remove pending rows, add
 the record, pictures and documents, and add two top testbench runs,
