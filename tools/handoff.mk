@@ -32,7 +32,7 @@ define handoff_run
 	@$(1) > $(HANDOFF_LOGS)/$(2).log 2>&1 || (tail -30 $(HANDOFF_LOGS)/$(2).log; exit 1)
 endef
 
-.PHONY: handoff-views liberty-check liberty-check-negative lef-check lef-check-negative \
+.PHONY: handoff-views handoff-built liberty-check liberty-check-negative lef-check lef-check-negative \
 	pin-order-check pin-order-check-negative
 
 # VIEWS OF A LEVEL
@@ -117,7 +117,13 @@ HANDOFF_COMMITTED = $(foreach level,ntd_tile ntd_top,$(VIEWS_DIR)/$(level).lef $
 $(HANDOFF_DIR)/checksums.txt: $(HANDOFF_LARGE)
 	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_LARGE:$(HANDOFF_DIR)/%=%) > checksums.txt
 
-handoff-views: $(HANDOFF_DIR)/checksums.txt $(HANDOFF_SMALL) $(HANDOFF_COMMITTED)
+# The views under build/handoff alone, which the sign-off's rebuilt check
+# compares with the committed copies. make signoff builds these but never
+# copies them into views/, so the check compares a fresh build with what
+# was committed.
+handoff-built: $(HANDOFF_DIR)/checksums.txt $(HANDOFF_SMALL)
+
+handoff-views: handoff-built $(HANDOFF_COMMITTED)
 	@cat $(HANDOFF_DIR)/checksums.txt
 
 # A negative run must end in exit status 1 and print the expected line, so
