@@ -29,7 +29,7 @@ help:
 	@echo "make equivalence      the last netlist of each level against its RTL"
 	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 	@echo "make own-checks       the project's own checks on the routed levels"
-	@echo "make signoff          every level to GDS, the whole sign-off, then the own checks"
+	@echo "make signoff          every level to GDS and its views, the whole sign-off, then the own checks"
 
 # SIGN-OFF GROUPS
 lock:
@@ -110,8 +110,9 @@ own-checks: layout
 
 # WHOLE SIGN-OFF
 # One level at a time, the tile first, since the top's levels check reads
-# the tile's run. The own checks run whatever the verdict.
-signoff: layout
+# the tile's run. The hand-off views are built first, since the rebuilt
+# check compares them with views/. The own checks run whatever the verdict.
+signoff: layout handoff-built
 	@status=0; \
 	signoff run signoff/ntd_tile.toml -j 8 --out $(BUILD)/signoff/ntd_tile || status=1; \
 	signoff run signoff/ntd_top.toml -j 4 --out $(BUILD)/signoff/ntd_top || status=1; \

@@ -75,7 +75,7 @@ The flow, the benches and the checks run from `make`:
 | `make gate` | the placed-design gate: constraints, placement, supplies, slack |
 | `make equivalence` | each level's last netlist proved equal to its RTL |
 | `make own-checks` | the project's own checks on the routed levels, each with a failing twin |
-| `make signoff` | both levels to GDS, the whole sign-off of each, then the own checks |
+| `make signoff` | both levels to GDS and their hand-off views, the whole sign-off of each, then the own checks |
 
 `build/` holds every generated file and is never committed.
 
