@@ -76,7 +76,7 @@ Check                What passes                                    Planted faul
 ``pin-order-check``  the tile pin order against the tile's LEF      two pins swapped
 ===================  =============================================  ==============================
 
-We ran ``make own-checks`` on the final layouts of run top-route-11
+``make own-checks`` was run on the final layouts of run top-route-11
 (flat-4), and every negative twin failed as it must. The check results:
 
 ===================  =======================================================  =========

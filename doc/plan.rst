@@ -101,7 +101,7 @@ Wave queue and control
 Vectors wait in two queues, one for each weight set, each of 12 entries
 (vector, tag and sequence number). ``ntd_wave_ctrl`` forms a wave from the
 oldest queued texel and up to 11 more texels of its set in request order,
-passing over at most 12 texels of the other set. We call this the wave
+passing over at most 12 texels of the other set. This is called the wave
 rule. Because every wave holds the oldest waiting texel, the texel that
 the collector must send next is either in a wave already or is the oldest
 in the queues, which the next wave takes. The collector can therefore
@@ -141,7 +141,7 @@ texel of that set has read its last row, so the memory is idle and each
 beat takes effect alone.
 
 Biases travel beside the rows on a sideband of four biases a cycle, so a
-layer's 32 biases take 8 beats. We send each layer's biases during the
+layer's 32 biases take 8 beats. Each layer's biases are sent during the
 layer before it, after that layer's first row, and the next wave's layer 1
 biases during layer 3. The timing rules are in the interface
 specification, section Tile schedule. The next wave's set must be fixed
@@ -267,8 +267,8 @@ With 16 lanes, rows of layers 1 and 2 are sent twice:
 
 That size also adds 56 cycles to every texel's latency (about 171 cycles
 for slot 0, est.), so it misses the latency limit of the interface
-specification, section Results. We keep 32 lanes unless the first
-synthesis shows the tile cannot fit.
+specification, section Results. The tile keeps 32 lanes unless the first
+synthesis shows that it cannot fit.
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -351,7 +351,7 @@ Sizes
 The sizes below were planned from estimates. The first synthesis and
 layout replaced them, as the table at the end of this section shows.
 
-* Tile. We assume an average cell of about 0.125 um2 (est., about 15%
+* Tile. An average cell of about 0.125 um2 is assumed (est., about 15%
   scan flip-flops at 0.36 um2 and logic cells near 0.084 um2). 25,000
   cells take about 3,125 um2, and 4,735 um2 at 66% utilization. At 2:1 the
   height is the square root of 4,735 / 2, about 48.6 um, which is exactly
@@ -455,8 +455,8 @@ Layout
 * All twelve tiles are placed R0. Tiles in a column share x, so each
   tile-to-tile net crosses its channel as one straight M5 wire with no
   buffer.
-* The weight SRAMs sit together with the row register between them. We
-  first placed them at the middle of the strip, where the west SRAM stood
+* The weight SRAMs sit together with the row register between them. They
+  were first placed at the middle of the strip, where the west SRAM stood
   across the traffic between the collector and the east half. They now
   sit at the west end of the strip, and the row trunk runs east to the
   column bases.
@@ -505,7 +505,7 @@ free while repairing (at the top it is held at 0 for setup).
 * ``reports/5_eco.txt`` lists the cells added and resized, the nets routed
   again, and the slack and limit violations before and after.
 
-We ran the stage on copies of the routed databases (run eco-h). The last
+The stage was run on copies of the routed databases (run eco-h). The last
 two rows are made-up faults on tile copies: a hold margin of 10 ps, and
 every SLVT cell (596) swapped for its RVT twin.
 
@@ -590,9 +590,9 @@ tiles' internal insertion.
 Skew is counted between the clock pins of registers and SRAMs, at either
 level, that share a data path. The late arrival at the launching pin is
 taken against the early arrival at the capturing pin, the common part of
-their tree is credited, and the clock uncertainty is left out. We also
-hold the spread of late arrivals, and of early ones, over the same pins
-to 120 ps.
+their tree is credited, and the clock uncertainty is left out. The spread
+of late arrivals, and of early ones, over the same pins is also held to
+120 ps.
 
 The clock pin of a clock gate is left out of the count. A gate sits ahead
 of the registers of its branch, so its clock arrives early by design. Its
@@ -724,7 +724,7 @@ The tile hop has little wire, so its hold rests on the clock. At FF the
 launching register's clock to output plus the wire, less the capturing
 register's hold, must exceed the 20 ps clock-pin match plus the 8 ps hold
 uncertainty. In flat timing the 5% derates act on the tile's internal
-tree, which the two tiles do not share, so we keep that tree short. Any
+tree, which the two tiles do not share, so that tree is kept short. Any
 hold buffer goes inside the tile behind its input pin, never in the
 channel. The tile's port delays are derived from this budget in its
 constraints.
@@ -738,8 +738,8 @@ features and the network arithmetic, and tracks configuration and latent
 state in acceptance order. Directed cases check the model against values
 worked by hand from the specification.
 
-The top testbench is self-checking, written from the specification by an
-engineer other than the RTL's author, and checks every result's tag and
+The top testbench is self-checking. It was written from the specification
+and the interface specification, and it checks every result's tag and
 data in order. Its runs:
 
 ================  ==============================================================
@@ -878,7 +878,7 @@ that no listed run sets (``+fault=ready_early``, ``fill_early``,
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-We ran the mutant check of both levels at seeds 1, 2 and 3 before and
+The mutant check of both levels was run at seeds 1, 2 and 3 before and
 after the testbench changes above. Every draw passes both bars before and
 after:
 
@@ -925,14 +925,14 @@ reasons below.
 The survivors that remain are listed here with the reason that no run
 catches them. The testbench may not look inside the design, and the
 mutated design is flattened, so a clock gate's enable cannot be checked
-against its unit's idle state there. We tried to prove the tile's
-survivors equal to the RTL with the equivalence checker, from reset with
-registers free (``tools/mutants/prove.sh``). The unchanged RTL passes
-against the synthesized tile, and a caught mutant fails. Each power-only
-mutant, however, was found to differ at the ports (tile 3 #107 at frame
-966). The search is free to break the tile schedule, and we have not read
-the traces, so none is proved equal and none is shown to differ within the
-interface.
+against its unit's idle state there. A proof that each of the tile's
+survivors equals the RTL was tried with the equivalence checker, from
+reset with registers free (``tools/mutants/prove.sh``). The unchanged RTL
+passes against the synthesized tile, and a caught mutant fails. Each
+power-only mutant, however, was found to differ at the ports (tile 3 #107
+at frame 966). The search is free to break the tile schedule, and the traces have
+not been read, so none is proved equal and none is shown to differ within
+the interface.
 
 =====================================================  ==================================================
 Mutant                                                 Why no run catches it
@@ -990,9 +990,9 @@ Sign-off
 
 The tile is signed off alone and then the top, with each tile as a
 hardened block. Both levels run the sign-off command's whole set of
-checks. Our own checks cover what the command does not measure. Each runs
-in ``make own-checks`` and ``make signoff``, and each has a twin that
-must fail on a bad input:
+checks. The project's own checks cover what the command does not
+measure. Each runs in ``make own-checks`` and ``make signoff``, and each
+has a twin that must fail on a bad input:
 
 ======================  ==========================================================  ==========================
 Check                   What passes                                                 Pending key while it misses

@@ -4,10 +4,11 @@ Bandura-NTD release 1.0
 Release 1.0 hands Bandura-NTD to the shader core owner and to chip
 integration: the hardened top ``ntd_top`` with twelve copies of the
 hardened tile ``ntd_tile`` and eight SRAMs, in ASAP7 at 709 ps. Release
-1.0 is commit 911ac87 of main, tagged ``v1.0``. The commit that writes
-this sentence into the note changes nothing else. The layouts and views were built in
-a clean clone at commit ec50169. The commits after it up to the tag
-change no RTL, constraint or flow script. They remove pending rows, add
+1.0 is commit 911ac87 of main. Only the branch main is kept, so a release
+is named by its commit. Commit 4cc198e, which named that commit in this
+note, changes nothing else. The layouts and views were built in a clean
+clone at commit ec50169. The commits after it up to 911ac87 change no
+RTL, constraint or flow script. They remove pending rows, add
 the record, pictures and documents, and add two top testbench runs,
 which the top's release run includes.
 
@@ -43,25 +44,25 @@ Liberty and tile pin order are committed under ``views/`` and held to
 the built ones by sign-off's rebuilt check. The larger views are built,
 not committed, and their sha256 sums from the clean clone's build are:
 
-==========================  ================================================================
-View                        sha256
-==========================  ================================================================
-``ntd_tile.gds``            e01eade86b1f6804edf35f374e7b1e3effd75adc848a30b0624abaa9d69238f6
-``ntd_tile.v``              187049281d4a50fcbbf9d812d729758b770fc4437e1a59c389d769b2b8b01aed
-``ntd_tile_*.spef``         d98c308c958616c81a0f3048ce319aab716e8b552118f402d2d953c5c9b06fcb
-``ntd_top.gds``             d4a08cf78d4a10feeaf66ce679fb9f7000b55550433beb218a6a3e5948993966
-``ntd_top.v``               fb1ad1fb4da9de44d459b4db7ee932fa5f38ea3a3f37d3594b009c7ae7378ab6
-``ntd_top_*.spef``          d14716af03337e3170b6d72d4b0b22ca2b9c07eea543b79e23e10d8f76150095
-``views/ntd_tile.lef``      7b052c5da6d982d5d08584f496480bf8b54b22b472474d4f9e3cf0ef61a430f9
-``views/ntd_tile_ss.lib``   16324b7c79bead1d529d44959beef9486a523f6030773271b1a2dee706d2cc8b
-``views/ntd_tile_ff.lib``   f976554edc478d18935c772ef026dfcc4005ff95b094fed46183ab4ed08aadb1
-``views/ntd_tile_tt.lib``   53de77c7014da7ac07ef8542e7713e6e58e658a5598b0483d00dfba9017e3a00
-``views/ntd_tile_pins.txt`` 5ba4e6f2f6c153df7cb3a422f15453713b6b545bbc5003910f6fd53c3b649a7f
-``views/ntd_top.lef``       9b543ae9469d91ed5062da6712ae8d56aec63808bbe06ce2743acd4a7751a0e6
-``views/ntd_top_ss.lib``    052b043f4144443a3224497b02ffd5fe82845edf13bd347c9302ae3f0f268023
-``views/ntd_top_ff.lib``    2016fe34a709af15fd1dbe58c8cd782770f1a547a7e3edff99a4b444a9a48a4e
-``views/ntd_top_tt.lib``    2436649740b40f1ab168b453b08046c1992a0475b931a34fb04e34d99d62e6e4
-==========================  ================================================================
+===========================  ================================================================
+View                         sha256
+===========================  ================================================================
+``ntd_tile.gds``             e01eade86b1f6804edf35f374e7b1e3effd75adc848a30b0624abaa9d69238f6
+``ntd_tile.v``               187049281d4a50fcbbf9d812d729758b770fc4437e1a59c389d769b2b8b01aed
+``ntd_tile_*.spef``          d98c308c958616c81a0f3048ce319aab716e8b552118f402d2d953c5c9b06fcb
+``ntd_top.gds``              d4a08cf78d4a10feeaf66ce679fb9f7000b55550433beb218a6a3e5948993966
+``ntd_top.v``                fb1ad1fb4da9de44d459b4db7ee932fa5f38ea3a3f37d3594b009c7ae7378ab6
+``ntd_top_*.spef``           d14716af03337e3170b6d72d4b0b22ca2b9c07eea543b79e23e10d8f76150095
+``views/ntd_tile.lef``       7b052c5da6d982d5d08584f496480bf8b54b22b472474d4f9e3cf0ef61a430f9
+``views/ntd_tile_ss.lib``    16324b7c79bead1d529d44959beef9486a523f6030773271b1a2dee706d2cc8b
+``views/ntd_tile_ff.lib``    f976554edc478d18935c772ef026dfcc4005ff95b094fed46183ab4ed08aadb1
+``views/ntd_tile_tt.lib``    53de77c7014da7ac07ef8542e7713e6e58e658a5598b0483d00dfba9017e3a00
+``views/ntd_tile_pins.txt``  5ba4e6f2f6c153df7cb3a422f15453713b6b545bbc5003910f6fd53c3b649a7f
+``views/ntd_top.lef``        9b543ae9469d91ed5062da6712ae8d56aec63808bbe06ce2743acd4a7751a0e6
+``views/ntd_top_ss.lib``     052b043f4144443a3224497b02ffd5fe82845edf13bd347c9302ae3f0f268023
+``views/ntd_top_ff.lib``     2016fe34a709af15fd1dbe58c8cd782770f1a547a7e3edff99a4b444a9a48a4e
+``views/ntd_top_tt.lib``     2436649740b40f1ab168b453b08046c1992a0475b931a34fb04e34d99d62e6e4
+===========================  ================================================================
 
 The three SPEF files of a level are one extraction, since the kit's
 extraction rules hold one model. The top's GDS carries its build date in
@@ -72,24 +73,49 @@ of the working build were equal.
 Check from a clean clone
 ------------------------
 
-We cloned main at ec50169 into an empty folder with an empty build
-folder and ran ``make layout`` (both levels from RTL to GDS and their
-abstracts, 15 minutes). The final netlists, DEF and SPEF of both levels
-and the tile's GDS came out byte for byte equal to those of the working
-build that top-signoff-3 read, and the top's GDS equal apart from its
-dates. ``make handoff`` then rebuilt the views, and the committed views
-were unchanged. After pulling the commits up to be4ace6 (pending rows
-and documents only), we ran ``signoff run --release`` for the tile
-(tile-release-2). After pulling 9dda016 (the record of top-signoff-3) and
-the top testbench's new reset runs (706944d), we ran it for the top
+Main was cloned at ec50169 into an empty folder with an empty build
+folder, and ``make layout`` was run (both levels from RTL to GDS and
+their abstracts, 15 minutes). The final netlists, DEF and SPEF of both
+levels and the tile's GDS came out byte for byte equal to those of the
+working build that top-signoff-3 read, and the top's GDS equal apart from
+its dates. ``make handoff`` then rebuilt the views, and the committed
+views were unchanged. With the commits up to be4ace6 pulled (pending rows and
+documents only), ``signoff run --release`` was run for the tile
+(tile-release-2). With 9dda016 (the record of top-signoff-3) and the top
+testbench's new reset runs (706944d) pulled, it was run for the top
 (top-release-1). Its record check found every main figure within 2% of
 ``runs/signoff.csv``: setup +24.1 ps, hold +7.2 ps and 267.7 mW against
 267.8 mW. ``make own-checks`` then passed in the same clone, with every
 negative twin failing as it must.
 
-``make signoff`` runs the same steps as one command (layout, the whole
-sign-off of each level, the own checks). It was not run as one command
-here. The steps were run one by one, with ``--release`` added.
+``make signoff`` is meant to run the same steps as one command (layout,
+the whole sign-off of each level, the own checks). It was not run as one
+command here. The steps were run one by one, with ``--release`` added.
+Run as one command, it fails at release 1.0, as the next section
+describes.
+
+Known fault of release 1.0
+--------------------------
+
+At release 1.0, ``make signoff`` fails when it is run as one command in a
+clean clone. Its target builds the layouts (``layout``) but not the
+hand-off views under ``build/handoff``, which sign-off's rebuilt check
+compares with ``views/``. Release 1.0 was signed off with its steps run
+one by one (``make layout``, ``make handoff``, then each level's
+sign-off), and never as the one command.
+
+The fault was found by run release-1.0-check, ``make signoff`` in a clean
+clone of commit 4cc198e with an empty build folder and an empty ``HOME``,
+on 15 cores (170 minutes). Both levels were built, and the sign-off then
+ended ``SIGNOFF FAIL`` at both levels. The tile passed 28 checks and
+failed the rebuilt check, since there was no file
+``build/handoff/ntd_tile/ntd_tile.lef``. The top passed 29 checks, failed
+the rebuilt check in the same way on
+``build/handoff/ntd_top/ntd_top.lef``, and failed the levels check
+because the tile's report said FAIL. The own checks then passed, with
+every negative twin failing as it must. The run's figures agree with
+those of release 1.0 (Runs, record Release 1.0 check). Release 1.0.1
+mends the target.
 
 Open items
 ----------

@@ -11,8 +11,8 @@ Two earlier whole runs on the same flow failed, and each led to a fix:
 
 * The first failed ``rtl`` on 48 shadow registers, because the netlist
   came from RTL older than the bench's, and ``drc`` on one via marker
-  inside a cell under an M1 wire. We reran from synthesis and kept
-  detailed routing off M1 (M1 wire went from 130 um to 0). Extraction
+  inside a cell under an M1 wire. The flow was rerun from synthesis with
+  detailed routing kept off M1 (M1 wire went from 130 um to 0). Extraction
   took 4 ps of the 5 ps hold margin, so the margin went to 10 ps.
 * The second failed only ``record``, since no run had been recorded.
 

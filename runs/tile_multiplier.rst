@@ -11,20 +11,20 @@ path from a broadcast activation register into a lane's product register::
 With regular cells alone the same RTL missed by 51 ps. The activation
 register fans out to 32 lanes, and each product ended in a carry chain.
 
-We recoded the broadcast input once into radix-4 digits, registered in
-four copies (one per block of eight lanes), and registered the product in
-carry-save form, so the carry moves into the accumulate stage, which adds
-the two rows with the accumulator in one 24-bit add. A model of the bit
+The broadcast input was recoded once into radix-4 digits, registered in
+four copies (one per block of eight lanes), and the product was
+registered in carry-save form, so the carry moves into the accumulate
+stage, which adds the two rows with the accumulator in one 24-bit add. A model of the bit
 equations matched all 65,536 input pairs before the change went in.
 
-===================  ===========  ===========
-Figure               tile-place-1 tile-place-2
-===================  ===========  ===========
-synthesized cells    20,633       17,516
-placed cells         20,732       19,514
-setup WNS at SS      +44.9 ps     +42.8 ps
-utilization          67.0%        66.0%
-===================  ===========  ===========
+===================  ============  ============
+Figure               tile-place-1  tile-place-2
+===================  ============  ============
+synthesized cells    20,633        17,516
+placed cells         20,732        19,514
+setup WNS at SS      +44.9 ps      +42.8 ps
+utilization          67.0%         66.0%
+===================  ============  ============
 
 The worst placed path moved to the accumulate into the shadow copy
 (+42.8 ps). The die was then sized as the smallest 2:1 die that holds the

@@ -10,7 +10,7 @@ column c3.
 Split by layer
 --------------
 
-We took the drop analysis of top-signoff-1 and ran it again with the
+The drop analysis of top-signoff-1 was run again with the
 resistance of one group of layers set near zero at a time. The fall in
 the worst drop is that group's share. These runs were scratch runs of
 sign-off's own analysis on the saved layout and are not part of the

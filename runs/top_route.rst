@@ -5,7 +5,7 @@ The first global routes of the top never cleared. With the weight SRAM
 pair at the middle of the strip, the west SRAM filled the strip's height
 and left only M6 over it for all east-west wires between the collector
 and the east half: 10,300 gcell edges stayed over capacity, and 7,600
-with a wider gap between the pair. We moved the pair to the west end of
+with a wider gap between the pair. The pair was moved to the west end of
 the strip with the row register between them, so the row trunk runs east
 to the column bases (about 330 um to the c3 base, in one cycle). Global
 routing then finished with no overflow.

@@ -114,8 +114,8 @@ that the router drew beside a cell's M1 pin over its V0, and the LEF check
 found the grid's straps 9 nm and the LEF's closures 23 nm past the die's
 south and north edges. The lowest row's VSS rail lay half below the die
 (so did its cells' own rails), and the M2 to M5 via stacks on it reached
-23 nm below. The M9 straps and supply pins ran 9 nm past both edges. We
-made three changes:
+23 nm below. The M9 straps and supply pins ran 9 nm past both edges.
+Three changes were made:
 
 * The rows on the die's south and north edges go, and the grid's straps
   and M9 supply pins are cut back to the die's edge after the grid is
@@ -197,5 +197,5 @@ on that row in the same way. The other 29 checks passed::
 
 The worst drop moved from the tiles of column c0 (1.42% in
 ``top-signoff-2``) to a clock buffer in the east of the strip, 11.6 um
-above the south edge, where the bottom row and its rail are now gone. We
-have not split this drop by layer.
+above the south edge, where the bottom row and its rail are now gone.
+This drop has not been split by layer.

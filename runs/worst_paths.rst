@@ -1,12 +1,12 @@
 Worst paths
 ===========
 
-We recorded the worst setup path at SS and the worst hold path at FF in
-each mode (func, shift) for the tile, the top and flat timing across the
-hierarchy. Each slack comes from the named run's own reports. Those
+This record gives the worst setup path at SS and the worst hold path at
+FF in each mode (func, shift) for the tile, the top and flat timing
+across the hierarchy. Each slack comes from the named run's own reports. Those
 reports give a cell's delay together with the wire that feeds it, so the stage delays
-and the wire share come from short timing sessions of our own on that
-run's inputs: its layout, its extracted SPEF, its libraries and the
+and the wire share come from the project's own short timing sessions on
+that run's inputs: its layout, its extracted SPEF, its libraries and the
 committed constraints, with the input pins reported. Every session gave
 its run's slack again to the report's last digit.
 
@@ -69,7 +69,7 @@ clock gate (``g_operand_gate[0]``) and sees the edge at 211.7 ps, while
 the shadow register on the ungated tree sees it at 173.7 ps. Of these
 38.0 ps against the path, the common part of the tree gives back 8.8 ps.
 
-Next we would try, in this order:
+The next steps would be, in this order:
 
 * a copy of ``first_q`` for each byte of the base, to take the two
   inverters off the path;
@@ -110,9 +110,9 @@ register (10.4 fF, fanout 2). The input delay counts from the mean clock
 arrival, here the clock pin of ``g_lane[5].u_lane.product_sum[10]`` at
 102.4 ps. The capturing register's clock arrives 23.7 ps later (126.1 ps),
 and the check adds 8.0 ps of uncertainty and a 2.4 ps hold time. The late
-leaf of ``u_io`` is what limits the path. Next we would put a hold buffer
-behind the input pin, where the plan wants hold buffers, or move the
-``u_io`` input registers to an earlier leaf. The same endpoint has
+leaf of ``u_io`` is what limits the path. The next step would be to put a
+hold buffer behind the input pin, where the plan wants hold buffers, or
+to move the ``u_io`` input registers to an earlier leaf. The same endpoint has
 +190.2 ps of setup slack at SS, so the buffer fits. Neither has been
 run.
 
@@ -179,8 +179,8 @@ edge at 385.0 ps and the capturing one's (``clkbuf_leaf_121``) at
 ``clkbuf_0_clock_strip_west_net``. The common path gives back 34.4 ps of
 the 54.6 ps.
 
-Next we would try keeping the table's entries for the current and the
-next sequence number in registers, since ``out_sequence`` moves by one
+The next step would be to keep the table's entries for the current and
+the next sequence number in registers, since ``out_sequence`` moves by one
 and only on a delivery. Short of an RTL change, SLVT variants of the
 five RVT cells (OA22x2, OA331x1, AND5x1, NAND2x1, OAI22x1, 231.4 ps
 together) and a common branch for the two leaves would add margin. None
@@ -242,9 +242,9 @@ register ``u_intake.look[82]`` receives the edge 29.6 ps later
 (243.8 ps) from ``clkbuf_leaf_81`` of the east strip tree, and the check
 adds 8.0 ps of uncertainty and a 5.5 ps hold time. The inverter pair is
 the repair's hold delay (21.1 ps). Its late leaf limits the path. The
-same endpoint has +212.0 ps of setup slack at SS, so next we would add a
-delay cell behind ``input11891``, or raise the hold margin of the ECO
-stage's FF repair for the request inputs. This has not been run.
+same endpoint has +212.0 ps of setup slack at SS, so the next step would
+be to add a delay cell behind ``input11891``, or to raise the hold margin
+of the ECO stage's FF repair for the request inputs. This has not been run.
 
 Flat timing
 -----------
@@ -296,8 +296,8 @@ sign-off (214.1 ps) and the capture clock 7.7 ps earlier. On the path
 itself, a hold buffer (``hold20941``) costs 33.0 ps and ``res_ready``
 reaches 42 loads through ``_058121_``.
 
-Next we would settle which mean the result port's budget counts from,
-since the interface is timed at the top's pins and the tiles' registers
+The next step would be to settle which mean the result port's budget
+counts from, since the interface is timed at the top's pins and the tiles' registers
 never meet that port. If the flat reference stands, the hold buffer can
 go where hold allows (port hold is +23.5 ps at FF) and
 the enable's 42 loads can be split. None of these has been run.
