@@ -37,8 +37,17 @@ endef
 
 # VIEWS OF A LEVEL
 # $(1) is the level, $(2) its final layout folder, $(3) its flow folder and
-# $(4) the views that its sessions read besides the layout.
+# $(4) the views that its sessions read besides the layout. The views
+# follow a stamp of the final layout's content and of the committed files
+# that write them, so they are rebuilt on content and not on file dates.
+HANDOFF_SCRIPTS = scripts/handoff_liberty.tcl scripts/handoff_sdc.tcl scripts/pin_order.py scripts/check_lef.py
+
 define handoff_level
+$(HANDOFF_DIR)/stamps/$(1): $(2)/6_final.odb FORCE
+	@scripts/content_stamp $$@ $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef constraints/$(1).sdc \
+	    constraints/$(1)_func.sdc constraints/$(1)_shift.sdc flow/$(3)/abstract_lef.tcl flow/$(3)/libraries.tcl \
+	    $(HANDOFF_SCRIPTS)
+
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(2)/6_final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
@@ -55,7 +64,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(2)/6_final.odb
 
 # The flow's own abstract script writes the LEF, into a work folder that
 # holds a link to the final database.
-$(HANDOFF_WORK)/$(1)/abstract/$(1).lef: $(2)/6_final.odb flow/$(3)/abstract_lef.tcl flow/$(3)/libraries.tcl $(4:%=%_ss.lib)
+$(HANDOFF_WORK)/$(1)/abstract/$(1).lef: $(HANDOFF_DIR)/stamps/$(1) $(4:%=%_ss.lib)
 	@mkdir -p $(HANDOFF_WORK)/$(1)
 	ln -sfr $(2)/6_final.odb $(HANDOFF_WORK)/$(1)/6_final.odb
 	$$(call handoff_run,RESULTS_DIR=$(HANDOFF_WORK)/$(1) $(HANDOFF_PNR) flow/$(3)/abstract_lef.tcl,$(1)_lef)
@@ -67,14 +76,13 @@ $(HANDOFF_DIR)/$(1)/$(1).lef: $(HANDOFF_WORK)/$(1)/abstract/$(1).lef
 # The timing views are written from the functional constraints without
 # drivers, derates, case analysis or exceptions from ports. Those belong
 # to the chip, and scan_en held at 0 would leave that port without arcs.
-$(HANDOFF_WORK)/$(1)/sdc/$(1)_func.sdc: constraints/$(1).sdc constraints/$(1)_func.sdc
+$(HANDOFF_WORK)/$(1)/sdc/$(1)_func.sdc: $(HANDOFF_DIR)/stamps/$(1)
 	@mkdir -p $$(@D)
 	sed -e '/^set_driving_cell/d' -e '/^set_timing_derate/d' -e '/^set_case_analysis/d' \
 	    -e '/^set_[a-z_]* .*-from \[get_ports/d' constraints/$(1).sdc > $$(@D)/$(1).sdc
 	cp constraints/$(1)_func.sdc $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(2)/6_final.odb $(HANDOFF_WORK)/$(1)/sdc/$(1)_func.sdc scripts/handoff_liberty.tcl \
-		flow/$(3)/libraries.tcl $(4:%=%_%.lib)
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_DIR)/stamps/$(1) $(HANDOFF_WORK)/$(1)/sdc/$(1)_func.sdc $(4:%=%_%.lib)
 	@mkdir -p $$(@D)
 	$$(call handoff_run,LEVEL=$(1) LAYOUT_DIR=$(2) CORNER=$$* VIEW_SDC=$(HANDOFF_WORK)/$(1)/sdc/$(1)_func.sdc \
 	    LIBERTY=$(HANDOFF_WORK)/$(1)/$(1)_$$*.lib $(HANDOFF_PNR) scripts/handoff_liberty.tcl,$(1)_$$*_lib)
@@ -84,8 +92,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(2)/6_final.odb $(HANDOFF_WORK)/$(1)/sdc/$(1)_f
 # Each mode's constraints as the final timing reads them, with the port
 # delays bound to their reference register. The drivers name no library,
 # so that each corner takes its own.
-$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(2)/6_final.odb constraints/$(1).sdc constraints/$(1)_%.sdc scripts/handoff_sdc.tcl \
-		flow/$(3)/libraries.tcl $(4:%=%_ss.lib) $(4:%=%_ff.lib)
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(HANDOFF_DIR)/stamps/$(1) $(4:%=%_ss.lib) $(4:%=%_ff.lib)
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
 	$$(call handoff_run,LEVEL=$(1) LAYOUT_DIR=$(2) MODE=$$* SDC_VIEW=$(HANDOFF_WORK)/$(1)/$(1)_$$*.sdc \
 	    $(HANDOFF_PNR) scripts/handoff_sdc.tcl,$(1)_$$*_sdc)
@@ -101,7 +108,7 @@ $(eval $(call handoff_level,ntd_tile,$(TILE_DIR),tile,))
 $(eval $(call handoff_level,ntd_top,$(TOP_DIR),top,$(HANDOFF_TILE)/ntd_tile))
 
 # TILE PIN ORDER
-$(HANDOFF_TILE)/ntd_tile_pins.txt: $(TILE_DIR)/6_final.odb scripts/pin_order.py scripts/check_lef.py
+$(HANDOFF_TILE)/ntd_tile_pins.txt: $(HANDOFF_DIR)/stamps/ntd_tile
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/pin_order.py --def $(TILE_DIR)/6_final.def --target handoff --output $@
 
@@ -141,16 +148,19 @@ endef
 # against flat timing of the final netlists and SPEF, at SS and FF.
 HANDOFF_TIMED = ss ff
 
+$(HANDOFF_CHECKS)/stamps/scripts: FORCE
+	@scripts/content_stamp $@ scripts/liberty_wrapper.py scripts/port_timing.tcl
+
 define handoff_timing
-$(HANDOFF_CHECKS)/$(1)_wrapper.v: $(HANDOFF_DIR)/$(1)/$(1)_ss.lib scripts/liberty_wrapper.py
+$(HANDOFF_CHECKS)/$(1)_wrapper.v: $(HANDOFF_DIR)/$(1)/$(1)_ss.lib $(HANDOFF_CHECKS)/stamps/scripts
 	@mkdir -p $$(@D)
 	$(PYTHON) scripts/liberty_wrapper.py --liberty $$< --cell $(1) --module $(1)_user --output $$@
 
-$(HANDOFF_CHECKS)/$(1)_model_%.txt: $(HANDOFF_DIR)/$(1)/$(1)_%.lib $(HANDOFF_CHECKS)/$(1)_wrapper.v scripts/port_timing.tcl
+$(HANDOFF_CHECKS)/$(1)_model_%.txt: $(HANDOFF_DIR)/$(1)/$(1)_%.lib $(HANDOFF_CHECKS)/$(1)_wrapper.v $(HANDOFF_CHECKS)/stamps/scripts
 	$$(call handoff_run,VIEW=model LEVEL=$(1) CORNER=$$* LIBERTY=$$< WRAPPER=$(HANDOFF_CHECKS)/$(1)_wrapper.v \
 	    VIEW_SDC_MODE=$(HANDOFF_WORK)/$(1)/sdc/$(1)_func.sdc REPORT=$$@ $(HANDOFF_PNR) scripts/port_timing.tcl,$(1)_model_$$*)
 
-$(HANDOFF_CHECKS)/$(1)_flat_%.txt: $(2)/6_final.odb $(TILE_DIR)/6_final.odb $(HANDOFF_WORK)/$(1)/sdc/$(1)_func.sdc scripts/port_timing.tcl
+$(HANDOFF_CHECKS)/$(1)_flat_%.txt: $(2)/6_final.odb $(TILE_DIR)/6_final.odb $(HANDOFF_WORK)/$(1)/sdc/$(1)_func.sdc $(HANDOFF_CHECKS)/stamps/scripts
 	@mkdir -p $$(@D)
 	$$(call handoff_run,VIEW=flat LEVEL=$(1) CORNER=$$* LEVEL_NETLIST=$(2)/6_final.v LEVEL_SPEF=$(2)/6_final.spef \
 	    TILE_NETLIST=$(TILE_DIR)/6_final.v TILE_SPEF=$(TILE_DIR)/6_final.spef \

@@ -67,7 +67,10 @@ $(TILE_DIR)/3_place.odb: $(TILE_STAMPS)/place
 	$(call tile_run,$(TILE_PNR) flow/tile/place.tcl,3_place)
 	@cat $(TILE_DIR)/reports/3_place_summary.txt
 
-$(TILE_DIR)/tile_place.png: $(TILE_DIR)/3_place.odb flow/tile/picture.tcl
+$(TILE_STAMPS)/picture: $(TILE_DIR)/3_place.odb FORCE
+	@scripts/content_stamp $@ $(TILE_DIR)/3_place.def flow/tile/picture.tcl
+
+$(TILE_DIR)/tile_place.png: $(TILE_STAMPS)/picture
 	$(call tile_run,$(TILE_PICTURE) flow/tile/picture.tcl,3_picture)
 
 # SCAN CHAINS
@@ -84,7 +87,8 @@ $(TILE_DIR)/3_scan.odb: $(TILE_STAMPS)/scan
 TILE_CTS_ARGS = -max_slew 50 -max_skew 25
 
 $(TILE_STAMPS)/cts: $(TILE_DIR)/3_scan.odb FORCE
-	@scripts/content_stamp $@ $< $(TILE_SDC) $(TILE_SETTINGS) flow/tile/cts.tcl tools/tile.mk
+	@mkdir -p $(TILE_STAMPS) && echo '$(TILE_CTS_ARGS)' > $(TILE_STAMPS)/cts_args
+	@scripts/content_stamp $@ $< $(TILE_SDC) $(TILE_SETTINGS) flow/tile/cts.tcl $(TILE_STAMPS)/cts_args
 
 $(TILE_DIR)/4_cts.odb: $(TILE_STAMPS)/cts
 	$(call tile_run,CTS_ARGS="$(TILE_CTS_ARGS)" $(TILE_PNR) flow/tile/cts.tcl,4_cts)
@@ -128,10 +132,18 @@ $(TILE_DIR)/6_final.odb: $(TILE_STAMPS)/final
 	@tail -n +3 $(TILE_DIR)/reports/6_final_func_summary.txt
 	@grep -E '^(setup|hold)' $(TILE_DIR)/reports/6_final_shift_summary.txt | sed 's/^/shift_/'
 
-$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.odb flow/tile/stream.py
+# The GDS and the picture follow the content of the final DEF and their
+# scripts, as the stages do.
+$(TILE_STAMPS)/stream: $(TILE_DIR)/6_final.odb FORCE
+	@scripts/content_stamp $@ $(TILE_DIR)/6_final.def flow/tile/stream.py
+
+$(TILE_STAMPS)/picture_route: $(TILE_DIR)/6_final.odb FORCE
+	@scripts/content_stamp $@ $(TILE_DIR)/6_final.def flow/tile/picture_route.tcl
+
+$(TILE_DIR)/6_final.gds: $(TILE_STAMPS)/stream
 	$(call tile_run,$(TILE_ENV) klayout -zz -r flow/tile/stream.py,6_stream)
 
-$(TILE_DIR)/tile_route.png: $(TILE_DIR)/6_final.odb flow/tile/picture_route.tcl
+$(TILE_DIR)/tile_route.png: $(TILE_STAMPS)/picture_route
 	$(call tile_run,$(TILE_PICTURE) flow/tile/picture_route.tcl,6_picture)
 
 # ABSTRACT

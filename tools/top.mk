@@ -75,7 +75,10 @@ $(TOP_DIR)/3_place.odb: $(TOP_STAMPS)/place
 	$(call top_run,$(TOP_PNR) flow/top/place.tcl,3_place)
 	@cat $(TOP_REPORTS)/3_place_summary.txt
 
-$(TOP_DIR)/top_place.png: $(TOP_DIR)/3_place.odb flow/top/picture.tcl
+$(TOP_STAMPS)/picture: $(TOP_DIR)/3_place.odb FORCE
+	@scripts/content_stamp $@ $(TOP_DIR)/3_place.def flow/top/picture.tcl
+
+$(TOP_DIR)/top_place.png: $(TOP_STAMPS)/picture
 	$(call top_run,LAYOUT_DEF=$(TOP_DIR)/3_place.def LAYOUT_IMAGE=$@ $(TOP_PICTURE) flow/top/picture.tcl,3_picture)
 
 # CLOCK TREE
@@ -133,10 +136,18 @@ $(TOP_DIR)/6_final.odb: $(TOP_STAMPS)/final
 	@cat $(TOP_REPORTS)/6_final_func_summary.txt
 	@grep -E '^(setup|hold)_(wns|tns)' $(TOP_REPORTS)/6_final_shift_summary.txt | sed 's/^/shift_/'
 
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb flow/top/stream.py $(TOP_TILE_GDS)
+# The GDS and the picture follow the content of the final DEF, the tile's
+# GDS and their scripts, as the stages do.
+$(TOP_STAMPS)/stream: $(TOP_DIR)/6_final.odb $(TOP_TILE_GDS) FORCE
+	@scripts/content_stamp $@ $(TOP_DIR)/6_final.def $(TOP_TILE_GDS) flow/top/stream.py
+
+$(TOP_STAMPS)/picture_route: $(TOP_DIR)/6_final.odb FORCE
+	@scripts/content_stamp $@ $(TOP_DIR)/6_final.def flow/top/picture_route.tcl
+
+$(TOP_DIR)/6_final.gds: $(TOP_STAMPS)/stream
 	$(call top_run,$(TOP_ENV) TILE_GDS=$(TOP_TILE_GDS) klayout -zz -r flow/top/stream.py,6_stream)
 
-$(TOP_DIR)/top_route.png: $(TOP_DIR)/6_final.odb flow/top/picture_route.tcl
+$(TOP_DIR)/top_route.png: $(TOP_STAMPS)/picture_route
 	$(call top_run,LAYOUT_DEF=$(TOP_DIR)/6_final.def LAYOUT_IMAGE=$@ $(TOP_PICTURE) flow/top/picture_route.tcl,6_picture)
 
 # ABSTRACT
