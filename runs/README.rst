@@ -47,6 +47,8 @@ top-signoff-3      ec50169    sign-off      +24.1        0       +7.2       n/a 
 tile-release-2     be4ace6    release       +20.0        0       +4.0       n/a       0      3,401       ``../doc/release.rst``
 top-release-1      706944d    release       +24.1        0       +7.2       n/a       0      9,672       ``../doc/release.rst``
 release-1.0-check  4cc198e    make signoff  +20.0/+24.1  0       +4.0/+7.2  n/a       0      n/a         ``release_check.rst``
+tile-record-1      4cc198e    record        +20.0        0       +4.0       n/a       0      3,401       ``record_1_0_1.rst``
+top-record-2       609dfb5    record        +24.1        0       +7.2       n/a       0      9,672       ``record_1_0_1.rst``
 =================  =========  ============  ===========  ======  =========  ========  =====  ==========  ===========================
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each

@@ -21,7 +21,7 @@ ntd_top,exceptions,4
 ntd_top,hold_slack_ns,0.007172
 ntd_top,max_delays_ns,0.709
 ntd_top,period_ns,0.709
-ntd_top,power_mw,267.773
+ntd_top,power_mw,267.733
 ntd_top,setup_slack_ns,0.024112
 ntd_top,synth_cells,46221
 ntd_top,timed_endpoints,75508
