@@ -972,8 +972,14 @@ top 3 #91: c1 r1 works on a first row without vector   power only: one multiply,
                                                        next wave's first row
 top 3 #101: c0 r0 ``pending`` stuck at 1               slot 0 is in every wave, so c0 r0 always has a
                                                        vector
-top 3 #108: preload hint never set while idle          not analysed; every run passes with it, so at
-                                                       most the wave start may move within the bounds
+top 3 #108: preload hint never set while idle          no bound of the interface specification: when the
+                                                       first preload of a wave from an idle block ends
+                                                       before the wave forms (2 texels taken 4 cycles
+                                                       apart, or 3 to 6 back to back), the stuck set is
+                                                       loaded next and the wave starts up to 14 cycles
+                                                       late, its first result at most 141 cycles; lone
+                                                       texels (120), twelve back to back (164) and the
+                                                       intervals are unchanged
 top (earlier): preload hint loading while idle         the hint is read only after the idle cycle that
                                                        loads it
 top (earlier): c2 r1 result valid into c2 r0 at 1      an idle bus carries slot 0, which belongs to
@@ -984,6 +990,21 @@ top (earlier): a tile's ``active`` set by reset        the first row after a til
                                                        wave's first row, which clears it; the tile run
                                                        ``reset_rows`` catches the tile's own version
 =====================================================  ==================================================
+
+Survivor top 3 #108 was run at the ports (run probe-108, a port-level
+probe bench in a scratch build, not committed) on the unchanged RTL and on
+the sign-off mutant netlist of seed 3, from zeros and from ones, because the
+stuck register (``hint_pending_set``) has no reset and keeps its start
+value. Lone texels take 120 cycles and twelve texels back to back 164 in
+both, and every run of the top testbench passes with the same interval
+figures. Bursts of 3 to 6 texels whose set differs from the stuck value
+start 10, 6, 2 and 1 cycles late (first results 138, 138, 138 and 141
+cycles against 128, 132, 136 and 140), and two texels taken 4 cycles
+apart return their first result in 138 cycles against 124 or 125. No
+result is wrong or out of order. The interface specification bounds
+texels that arrive together only by the 164 cycles of a burst of twelve,
+so no testbench case fails on the mutant, and no equivalence proof can
+pass, since its results leave later.
 
 Sign-off
 ~~~~~~~~
