@@ -1,5 +1,112 @@
-Bandura-NTD release 1.0
-=======================
+Bandura-NTD releases
+====================
+
+Each release is a commit of main at which ``make signoff``, run as one
+command in a clean clone with an empty build folder, gives
+``SIGNOFF PASS`` at both levels and the project's own checks pass. Only
+the branch main is kept, so a release is named by its commit.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit 834157b of main. It mends the one-command
+sign-off of release 1.0 and changes no RTL, constraint, flow script or
+testbench, so its layouts and views are those of release 1.0.
+
+Changes
+~~~~~~~
+
+* ``make signoff`` builds the hand-off views under ``build/handoff``
+  before the sign-off runs, and never copies them into ``views/``, so
+  the rebuilt check compares a fresh build with the committed views
+  (ab66854, a000e49). At release 1.0 the target built only the layouts,
+  and both levels failed the rebuilt check (release-1.0-check, under
+  Release 1.0 below).
+* The GDS streams, the pictures, the hand-off views and the port-timing
+  reports follow content stamps of their inputs, as the flow's stages
+  do. The tile's clock tree stage no longer reruns when any line of its
+  make include changes (4047974). On a restored build in a new checkout,
+  ``make layout handoff-built`` reruns nothing.
+* ``runs/signoff.csv`` comes from whole runs that pass, tile-record-1
+  and top-record-2 (``SIGNOFF PASS``, 28 and 30 checks), in place of
+  top-signoff-3, which ended ``SIGNOFF FAIL`` on a stale pending row.
+  Only the top's power moved, from 267.773 to 267.733 mW.
+* The documents are in the impersonal voice, and this note names each
+  release by its commit.
+
+Sign-off
+~~~~~~~~
+
+Run release-1.0.1-check was ``make signoff`` in a clean clone of
+834157b, next to the locked limits, with an empty build folder and an
+empty ``HOME``, on 15 cores. It built both levels from RTL to GDS and
+their views, signed off the tile and then the top, and ran the own
+checks. It took 95 minutes and ended with exit status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS ntd_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS ntd_top: 31 passed; not applicable: frozen, antenna, faults
+   own checks: all passed
+
+The lock, rebuilt (tile 5 of 5, top 4 of 4) and record (tile 14 of 14,
+top 17 of 17) checks passed at both levels. The run did not apply the
+release bars (``--release``), which ``make signoff`` does not pass.
+
+============================  ===============================  ==================================
+Figure                        release-1.0.1-check              README at 1.0 (run)
+============================  ===============================  ==================================
+Setup at SS                   tile +20.0 ps, top +24.1 ps      same (tile-release-2, top-signoff-3)
+Hold at FF                    tile +4.0 ps, top +7.2 ps        same
+Power, workload at TT         tile 14.675 mW, top 267.73 mW    14.7 mW, 267.8 mW (top-signoff-3)
+Static drop                   tile 0.47%, top 1.50% (10.5 mV)  same
+Texel interval, latency       8 cycles, 120 cycles             same
+Flat setup at SS, hold at FF  +16.49 ps, +7.28 ps              +16.5 ps, +7.3 ps (flat-4)
+Flat hops, setup and hold     +265.13 ps, +59.58 ps            +265.1 ps, +59.6 ps
+Skew at the registers, SS     111.76 ps (pairs), 79.20 ps      111.8 ps (flat-4)
+                              late-arrival spread
+Insertion delay, SS and FF    451.17 ps, 287.15 ps             451.2 ps, 287.2 ps
+Clock slew                    77.29 ps at SS, 70.83 ps at FF   77.3 ps, 70.8 ps
+Tile clock-pin match, SS      15.92 ps                         15.9 ps
+Straight crossings            4,776 of 4,776                   same
+Scan                          16 of 16 chains flushed          same
+Utilization, placed           tile 66.8%, strip 62.9%          same
+SLVT share, hold buffers      3.0% / 6.6%, 4.06% / 1.13%       same
+DRC, judged markers           0 (tile 36 of 50 windows,        same
+                              top 250 of 1,247)
+============================  ===============================  ==================================
+
+Views
+~~~~~
+
+The committed views (``views/``) are unchanged from release 1.0, and
+the rebuilt check held them to the clean clone's build. The larger views
+of that build have the sha256 sums listed under Release 1.0, but for the
+top's GDS, which carries its build date (``a03ef577...`` in this run).
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` in a clean clone of 834157b, with an empty ``HOME``, ended
+``ci: 13 passed, 0 failed`` in 39 minutes, run beside the release check.
+
+Open items
+~~~~~~~~~~
+
+The open items of release 1.0 stand, with these changes:
+
+* Survivor top 3 #108 of the mutant check is analysed (plan, Mutant
+  survivors, commit a40cff9 after this release). It delays only the
+  start of some waves, within every bound that the interface
+  specification gives, and stays a survivor.
+* Further DRC draws at the top are recorded in ``runs/`` after this
+  release.
+* Two comments in the tile's constraints and floorplan script are still
+  written in the first person. They were left as they stand, since
+  release 1.0.1 changes no constraint or flow script.
+
+Release 1.0
+-----------
 
 Release 1.0 hands Bandura-NTD to the shader core owner and to chip
 integration: the hardened top ``ntd_top`` with twelve copies of the
@@ -13,7 +120,7 @@ the record, pictures and documents, and add two top testbench runs,
 which the top's release run includes.
 
 Sign-off
---------
+~~~~~~~~
 
 Only ``SIGNOFF PASS`` of the installed sign-off command counts.
 
@@ -37,7 +144,7 @@ straight crossings, scan flush, four-state reset, utilization, cell
 mix, and the checks of the views) pass on the same layouts (flat-4).
 
 Views
------
+~~~~~
 
 ``make handoff`` builds every view from the final layouts. The LEF,
 Liberty and tile pin order are committed under ``views/`` and held to
@@ -71,7 +178,7 @@ With those date fields set to zero, the GDS of the clean clone and that
 of the working build were equal.
 
 Check from a clean clone
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Main was cloned at ec50169 into an empty folder with an empty build
 folder, and ``make layout`` was run (both levels from RTL to GDS and
@@ -95,7 +202,7 @@ Run as one command, it fails at release 1.0, as the next section
 describes.
 
 Known fault of release 1.0
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At release 1.0, ``make signoff`` fails when it is run as one command in a
 clean clone. Its target builds the layouts (``layout``) but not the
@@ -118,7 +225,7 @@ those of release 1.0 (Runs, record Release 1.0 check). Release 1.0.1
 mends the target.
 
 Open items
-----------
+~~~~~~~~~~
 
 * SRAM paths, power and drop rest on the SRAMs' typical-only views. The
   constraints derate their delays by 10%, and their timing checks are

@@ -8,48 +8,49 @@ ideal clock; routed figures use extracted parasitics. Area is cell area
 without fill and taps. A row that covers both levels gives the tile's
 figure before the top's.
 
-=================  =========  ============  ===========  ======  =========  ========  =====  ==========  ===========================
-Run                Commit     Stage         WNS          TNS     Hold       Overflow  DRC    Area um2    Record
-=================  =========  ============  ===========  ======  =========  ========  =====  ==========  ===========================
-tile-synth-1       c60cba2    synthesis     -3           n/a     n/a        n/a       n/a    2,896       ``tile_multiplier.rst``
-tile-place-1       c60cba2    placement     +44.9        0       +14.8      n/a       n/a    3,350       ``tile_multiplier.rst``
-tile-place-2       8f3e82c    placement     +42.8        0       +12.0      n/a       n/a    3,169       ``tile_multiplier.rst``
-tile-route-1       d335a45    route         +23.5        0       +5.5       0         0      3,305       ``ntd_tile_signoff_1.rst``
-tile-signoff-1     ed150ae    sign-off      +29.1        0       +5.1       0         0      3,305       ``ntd_tile_signoff_1.rst``
-top-place-1        88b3950    placement     -57          n/a     n/a        n/a       n/a    n/a         ``top_placement.rst``
-top-place-2        88b3950    placement     +46.1        0       +0.7       n/a       n/a    9,100       ``top_placement.rst``
-top-cts-1          60cbb8c    clock tree    +23.2        0       +4.1       n/a       n/a    9,184       ``top_placement.rst``
-top-route-1        c4dacdd    route         +9.6         0       +4.2       0         1      10,610      ``top_route.rst``
-top-route-2        06a5712    route         n/a          n/a     n/a        0         498    n/a         ``top_route_closure.rst``
-top-route-3        f5b3d25    route         n/a          n/a     n/a        0         8      n/a         ``top_route_closure.rst``
-top-route-4        6739c1b    route         +52.4        0       +5.0       0         0      9,334       ``top_route_closure.rst``
-tile-signoff-2     33bc181    sign-off      +29.1        0       +5.1       0         0      3,305       ``ntd_tile_signoff_1.rst``
-tile-signoff-3     caeb146    sign-off      +29.1        0       +5.1       0         0      3,305       ``ntd_tile_signoff_1.rst``
-top-signoff-1      caeb146    sign-off      +46.4        0       +3.2       0         0      9,346       ``ntd_top_signoff_1.rst``
-top-record-1       38067de    record        +46.4        0       +3.2       0         n/a    9,346       ``ntd_top_signoff_1.rst``
-tile-route-2       a4d9b5f    route         +16.5        0       +7.1       0         0      3,401       ``ntd_tile_signoff_1.rst``
-top-route-5        7603908    route         +22.7        0       +5.9       0         0      9,670       ``top_route_closure.rst``
-top-ir-1           7603908    drop          n/a          n/a     n/a        n/a       n/a    n/a         ``top_ir_grid.rst``
-top-route-6        3924b3f    route         n/a          n/a     n/a        0         1,640  n/a         ``top_route_closure.rst``
-tile-signoff-4     4461400    sign-off      +20.0        0       +4.0       0         0      3,401       ``ntd_tile_signoff_1.rst``
-top-route-7        4461400    ECO           +29.5        0       +5.9       0         0      9,670       ``top_route_closure.rst``
-top-route-8        c69b159    ECO           +29.7        0       +5.9       0         0      9,662       ``top_route_closure.rst``
-tile-drc-2..4      4461400    drc seeds     n/a          n/a     n/a        n/a       0      n/a         ``ntd_tile_signoff_1.rst``
-tile-release-1     5d02a0e    release       +20.0        0       +4.0       0         0      3,401       ``ntd_tile_signoff_1.rst``
-top-signoff-2      c69b159    sign-off      +40.4        0       +1.8       n/a       1      9,662       ``worst_paths.rst``
-flat-3             433bf78    flat          -7.7         -13.6   +4.0       n/a       n/a    n/a         ``worst_paths.rst``
-top-route-9        8af6038+   route         n/a          n/a     n/a        0         43     n/a         ``top_route_closure.rst``
-top-route-10       fea90be    ECO           +12.7        0       +7.3       0         0      9,661       ``top_route_closure.rst``
-top-route-11       9c7dc8a    ECO           +19.6        0       +7.3       0         0      9,659       ``top_route_closure.rst``
-flat-4             9c7dc8a    flat          +16.5        0       +7.3       n/a       n/a    n/a         ``top_route_closure.rst``
-top-drc-3          9c7dc8a    drc           n/a          n/a     n/a        n/a       0      n/a         ``top_route_closure.rst``
-top-signoff-3      ec50169    sign-off      +24.1        0       +7.2       n/a       0      9,672       ``top_route_closure.rst``
-tile-release-2     be4ace6    release       +20.0        0       +4.0       n/a       0      3,401       ``../doc/release.rst``
-top-release-1      706944d    release       +24.1        0       +7.2       n/a       0      9,672       ``../doc/release.rst``
-release-1.0-check  4cc198e    make signoff  +20.0/+24.1  0       +4.0/+7.2  n/a       0      n/a         ``release_check.rst``
-tile-record-1      4cc198e    record        +20.0        0       +4.0       n/a       0      3,401       ``record_1_0_1.rst``
-top-record-2       609dfb5    record        +24.1        0       +7.2       n/a       0      9,672       ``record_1_0_1.rst``
-=================  =========  ============  ===========  ======  =========  ========  =====  ==========  ===========================
+===================  =========  ============  ===========  ======  =========  ========  =====  ==========  ===========================
+Run                  Commit     Stage         WNS          TNS     Hold       Overflow  DRC    Area um2    Record
+===================  =========  ============  ===========  ======  =========  ========  =====  ==========  ===========================
+tile-synth-1         c60cba2    synthesis     -3           n/a     n/a        n/a       n/a    2,896       ``tile_multiplier.rst``
+tile-place-1         c60cba2    placement     +44.9        0       +14.8      n/a       n/a    3,350       ``tile_multiplier.rst``
+tile-place-2         8f3e82c    placement     +42.8        0       +12.0      n/a       n/a    3,169       ``tile_multiplier.rst``
+tile-route-1         d335a45    route         +23.5        0       +5.5       0         0      3,305       ``ntd_tile_signoff_1.rst``
+tile-signoff-1       ed150ae    sign-off      +29.1        0       +5.1       0         0      3,305       ``ntd_tile_signoff_1.rst``
+top-place-1          88b3950    placement     -57          n/a     n/a        n/a       n/a    n/a         ``top_placement.rst``
+top-place-2          88b3950    placement     +46.1        0       +0.7       n/a       n/a    9,100       ``top_placement.rst``
+top-cts-1            60cbb8c    clock tree    +23.2        0       +4.1       n/a       n/a    9,184       ``top_placement.rst``
+top-route-1          c4dacdd    route         +9.6         0       +4.2       0         1      10,610      ``top_route.rst``
+top-route-2          06a5712    route         n/a          n/a     n/a        0         498    n/a         ``top_route_closure.rst``
+top-route-3          f5b3d25    route         n/a          n/a     n/a        0         8      n/a         ``top_route_closure.rst``
+top-route-4          6739c1b    route         +52.4        0       +5.0       0         0      9,334       ``top_route_closure.rst``
+tile-signoff-2       33bc181    sign-off      +29.1        0       +5.1       0         0      3,305       ``ntd_tile_signoff_1.rst``
+tile-signoff-3       caeb146    sign-off      +29.1        0       +5.1       0         0      3,305       ``ntd_tile_signoff_1.rst``
+top-signoff-1        caeb146    sign-off      +46.4        0       +3.2       0         0      9,346       ``ntd_top_signoff_1.rst``
+top-record-1         38067de    record        +46.4        0       +3.2       0         n/a    9,346       ``ntd_top_signoff_1.rst``
+tile-route-2         a4d9b5f    route         +16.5        0       +7.1       0         0      3,401       ``ntd_tile_signoff_1.rst``
+top-route-5          7603908    route         +22.7        0       +5.9       0         0      9,670       ``top_route_closure.rst``
+top-ir-1             7603908    drop          n/a          n/a     n/a        n/a       n/a    n/a         ``top_ir_grid.rst``
+top-route-6          3924b3f    route         n/a          n/a     n/a        0         1,640  n/a         ``top_route_closure.rst``
+tile-signoff-4       4461400    sign-off      +20.0        0       +4.0       0         0      3,401       ``ntd_tile_signoff_1.rst``
+top-route-7          4461400    ECO           +29.5        0       +5.9       0         0      9,670       ``top_route_closure.rst``
+top-route-8          c69b159    ECO           +29.7        0       +5.9       0         0      9,662       ``top_route_closure.rst``
+tile-drc-2..4        4461400    drc seeds     n/a          n/a     n/a        n/a       0      n/a         ``ntd_tile_signoff_1.rst``
+tile-release-1       5d02a0e    release       +20.0        0       +4.0       0         0      3,401       ``ntd_tile_signoff_1.rst``
+top-signoff-2        c69b159    sign-off      +40.4        0       +1.8       n/a       1      9,662       ``worst_paths.rst``
+flat-3               433bf78    flat          -7.7         -13.6   +4.0       n/a       n/a    n/a         ``worst_paths.rst``
+top-route-9          8af6038+   route         n/a          n/a     n/a        0         43     n/a         ``top_route_closure.rst``
+top-route-10         fea90be    ECO           +12.7        0       +7.3       0         0      9,661       ``top_route_closure.rst``
+top-route-11         9c7dc8a    ECO           +19.6        0       +7.3       0         0      9,659       ``top_route_closure.rst``
+flat-4               9c7dc8a    flat          +16.5        0       +7.3       n/a       n/a    n/a         ``top_route_closure.rst``
+top-drc-3            9c7dc8a    drc           n/a          n/a     n/a        n/a       0      n/a         ``top_route_closure.rst``
+top-signoff-3        ec50169    sign-off      +24.1        0       +7.2       n/a       0      9,672       ``top_route_closure.rst``
+tile-release-2       be4ace6    release       +20.0        0       +4.0       n/a       0      3,401       ``../doc/release.rst``
+top-release-1        706944d    release       +24.1        0       +7.2       n/a       0      9,672       ``../doc/release.rst``
+release-1.0-check    4cc198e    make signoff  +20.0/+24.1  0       +4.0/+7.2  n/a       0      n/a         ``release_check.rst``
+tile-record-1        4cc198e    record        +20.0        0       +4.0       n/a       0      3,401       ``record_1_0_1.rst``
+top-record-2         609dfb5    record        +24.1        0       +7.2       n/a       0      9,672       ``record_1_0_1.rst``
+release-1.0.1-check  834157b    make signoff  +20.0/+24.1  0       +4.0/+7.2  n/a       0      n/a         ``release_check.rst``
+===================  =========  ============  ===========  ======  =========  ========  =====  ==========  ===========================
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each
 level, which sign-off's ``record`` check compares against.

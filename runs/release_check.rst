@@ -46,3 +46,34 @@ clock slew, flat             77.29 ps           77.3 ps      flat-4
 The target runs the sign-off without ``--release``, so the release bars
 were not applied in this run. The mended target is not part of this
 record.
+
+Release 1.0.1 check
+-------------------
+
+Run release-1.0.1-check was ``make signoff`` in a clean clone of commit
+834157b, placed beside the locked limits so that the lock check compared
+them, with an empty build folder and an empty ``HOME``, on 15 cores. The
+target now builds the hand-off views before the sign-off runs. It took
+95 minutes, in which the layouts and views took 16, and ended with exit
+status 0:
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  record       14 of 14 items passed, 0 s
+   SIGNOFF PASS ntd_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  drc          3 of 3 items passed, 4150 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ntd_top: 31 passed; not applicable: frozen, antenna, faults
+   scan: 16 of 16 chains pass after 5713 shift cycles
+   PASS 4776 of 4776 tile hops are one straight M5 wire across their channel
+   own checks: all passed
+
+Its figures equal those of release-1.0-check and of the record runs
+(setup +20.01 and +24.11 ps at SS, hold +4.02 and +7.17 ps at FF, 14.675
+and 267.73 mW, flat setup +16.49 ps and hold +7.28 ps). The final
+netlists, SPEF and the tile's GDS have the sums listed for release 1.0,
+and the top's GDS differs only in its date records. The run did not
+apply the release bars.

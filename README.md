@@ -12,46 +12,45 @@ and closed for hold at FF.
 
 ![Routed top level: twelve tiles in four columns, the notch to the northeast, SRAMs in the south strip](doc/images/ntd_top_route.png)
 
-**Status: both levels signed off under the release bars (release 1.0).** The tile
-passes its whole sign-off under the release bars (tile-release-2,
-`SIGNOFF PASS`, 29 checks, at be4ace6 in a clean clone). The top is
-rebuilt from the committed scripts (top-route-11). Its whole sign-off
-with `--record` (top-signoff-3, recorded in 9dda016) passed 29 checks and
-failed only on a pending DRC row that its own DRC found nothing under,
-which was removed during the run. Its whole sign-off under the release
-bars, in a clean clone, gives `SIGNOFF PASS` (top-release-1, 31 checks,
-at 706944d), with its figures within 2% of the record. The project's
-own checks pass on the same layout (flat-4, and again in that clone). Release 1.0 is described in
+**Status: both levels signed off (release 1.0.1, commit 834157b).**
+`make signoff`, run as one command in a clean clone of 834157b with an
+empty build folder, builds both levels from RTL to GDS and their
+hand-off views, gives `SIGNOFF PASS` at the tile (29 checks) and at the
+top (31 checks, its figures within 2% of the record), and passes the
+project's own checks (release-1.0.1-check). The record in
+`runs/signoff.csv` comes from whole runs that pass (tile-record-1,
+top-record-2). The releases are described in
 [doc/release.rst](doc/release.rst). The RTL is frozen at commit 3b807b7,
 with one later change to an assertion (see `doc/plan.rst`, section RTL
 freeze).
 
 ## Targets and results
 
-Each figure names its run (`runs/README.rst`). Flat and clock figures
-come from `make own-checks` on the layout of top-route-11 (flat-4), the
-layout that top-signoff-3 read.
+Each figure names its run (`runs/README.rst`). Most come from
+release-1.0.1-check, `make signoff` in a clean clone of 834157b, whose
+layouts equal those of top-route-11 and of release 1.0. Flat and clock
+figures come from its own checks.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, functional mode, SS | 709 ps | tile +20.0 ps; top +24.1 ps (both sign-off); flat +16.5 ps, port paths +27.9 ps | tile-release-2; top-signoff-3; flat-4 |
-| Hold at FF | 0 ps slack | tile +4.0 ps; top +7.2 ps (both sign-off); flat +7.3 ps | tile-release-2; top-signoff-3; flat-4 |
-| Tile-to-tile hops, flat | setup and hold met | setup +265.1 ps at SS, hold +59.6 ps at FF | flat-4 |
-| Straight crossings | every hop one straight M5 wire | 4,776 of 4,776 | flat-4 |
-| Texel interval, sustained | at most 8 cycles | 8 (one set and alternating sets) | top-signoff-3 (bench) |
-| Texel latency, lone texel, idle block | at most 128 cycles | 120 | top-signoff-3 (bench) |
-| Tile utilization | 66% | 66.8% placed | flat-4 |
-| Strip utilization | 60% | 62.9% placed | flat-4 |
-| Die area | tile 4,936.3 um2; top 120,868 um2 | 4,936.2 um2; 120,868 um2 | tile-release-2; top-signoff-3 |
-| SLVT share | at most 25% of cells | tile 3.0%; top 6.6% | flat-4 |
-| Hold buffers | under 7% of cell area | tile 4.06%; top 1.13% | flat-4 |
-| Clock slew, flat | 100 ps (constraints) | 77.3 ps at SS, 70.8 ps at FF, worst at the west trunk buffer | flat-4 |
-| Tile clock-pin match, flat | 20 ps | 15.9 ps at SS, 12.1 at TT, 10.6 at FF | flat-4 |
-| Skew at the registers, flat | 120 ps | 111.8 ps at SS between register and SRAM clock pins that share a path (the timer's own count, uncertainty included); 159.1 ps if clock gates are counted too, which the target leaves out (`doc/plan.rst`, Clocking) | flat-4 |
-| Insertion delay, flat | at most 640 ps | 451.2 ps at SS, 287.2 ps at FF | flat-4 |
-| Scan chains | 16, balanced within 10% | 4,173 to 4,177 flip-flops, all 16 flushed | flat-4 |
-| Static IR drop | 1% tile, 2% top | tile 0.47%; top 1.50% VDD and VSS (10.5 mV) | tile-release-2; top-signoff-3 |
-| Power, workload at TT | (feeds the drop) | tile 14.7 mW; top 267.8 mW with twelve tiles | tile-release-2; top-signoff-3 |
+| Setup, functional mode, SS | 709 ps | tile +20.0 ps; top +24.1 ps (both sign-off); flat +16.5 ps, port paths +27.9 ps | release-1.0.1-check |
+| Hold at FF | 0 ps slack | tile +4.0 ps; top +7.2 ps (both sign-off); flat +7.3 ps | release-1.0.1-check |
+| Tile-to-tile hops, flat | setup and hold met | setup +265.1 ps at SS, hold +59.6 ps at FF | release-1.0.1-check |
+| Straight crossings | every hop one straight M5 wire | 4,776 of 4,776 | release-1.0.1-check |
+| Texel interval, sustained | at most 8 cycles | 8 (one set and alternating sets) | release-1.0.1-check (bench) |
+| Texel latency, lone texel, idle block | at most 128 cycles | 120 | release-1.0.1-check (bench) |
+| Tile utilization | 66% | 66.8% placed | release-1.0.1-check |
+| Strip utilization | 60% | 62.9% placed | release-1.0.1-check |
+| Die area | tile 4,936.3 um2; top 120,868 um2 | 4,936.2 um2; 120,868 um2 | release-1.0.1-check |
+| SLVT share | at most 25% of cells | tile 3.0%; top 6.6% | release-1.0.1-check |
+| Hold buffers | under 7% of cell area | tile 4.06%; top 1.13% | release-1.0.1-check |
+| Clock slew, flat | 100 ps (constraints) | 77.3 ps at SS, 70.8 ps at FF, worst at the west trunk buffer | release-1.0.1-check |
+| Tile clock-pin match, flat | 20 ps | 15.9 ps at SS, 12.1 at TT, 10.6 at FF | release-1.0.1-check |
+| Skew at the registers, flat | 120 ps | 111.8 ps at SS between register and SRAM clock pins that share a path (the timer's own count, uncertainty included); 159.1 ps if clock gates are counted too, which the target leaves out (`doc/plan.rst`, Clocking) | release-1.0.1-check |
+| Insertion delay, flat | at most 640 ps | 451.2 ps at SS, 287.2 ps at FF | release-1.0.1-check |
+| Scan chains | 16, balanced within 10% | 4,173 to 4,177 flip-flops, all 16 flushed | release-1.0.1-check |
+| Static IR drop | 1% tile, 2% top | tile 0.47%; top 1.50% VDD and VSS (10.5 mV) | release-1.0.1-check |
+| Power, workload at TT | (feeds the drop) | tile 14.7 mW; top 267.7 mW with twelve tiles | release-1.0.1-check |
 | Cells | about 25,000 a tile | 21,682 a tile placed (LANES = 32); 58,414 at the top | flat-4; top-route-11 |
 | DRC | no marker beyond a stock block's | tile 0 in 36 of 50 windows in each of four draws; top 0 in 250 of 1,247 windows (one draw) | tile-release-2, drc seeds 2 to 4; top-signoff-3 |
 
