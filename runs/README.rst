@@ -50,6 +50,7 @@ release-1.0-check    4cc198e    make signoff  +20.0/+24.1  0       +4.0/+7.2  n/
 tile-record-1        4cc198e    record        +20.0        0       +4.0       n/a       0      3,401       ``record_1_0_1.rst``
 top-record-2         609dfb5    record        +24.1        0       +7.2       n/a       0      9,672       ``record_1_0_1.rst``
 release-1.0.1-check  834157b    make signoff  +20.0/+24.1  0       +4.0/+7.2  n/a       0      n/a         ``release_check.rst``
+power-split-1        941d691    power         n/a          n/a     n/a        n/a       n/a    n/a         ``power.rst``
 ===================  =========  ============  ===========  ======  =========  ========  =====  ==========  ===========================
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each
