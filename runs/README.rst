@@ -51,6 +51,8 @@ tile-record-1        4cc198e    record        +20.0        0       +4.0       n/
 top-record-2         609dfb5    record        +24.1        0       +7.2       n/a       0      9,672       ``record_1_0_1.rst``
 release-1.0.1-check  834157b    make signoff  +20.0/+24.1  0       +4.0/+7.2  n/a       0      n/a         ``release_check.rst``
 power-split-1        941d691    power         n/a          n/a     n/a        n/a       n/a    n/a         ``power.rst``
+tile-power-1         2a0d1a6    sign-off      +12.6        0       +7.5       n/a       0      3,439       ``power.rst``
+top-route-12         2a0d1a6    route         n/a          n/a     n/a        n/a       26     n/a         ``power.rst``
 ===================  =========  ============  ===========  ======  =========  ========  =====  ==========  ===========================
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each

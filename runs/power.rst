@@ -472,6 +472,53 @@ value today, which the equivalence checker can show. A gate on an SRAM
 clock must also leave ``rd_out`` as the memory leaves it with ``ce_in``
 low, which has not been checked in the kit's model.
 
+Attempt 1: gates on the tile's holding registers
+------------------------------------------------
+
+The first cause was tried in a trial build (a clone of 941d691 with the
+change, later committed as 2a0d1a6; runs tile-power-1 and top-route-12). Four clock gates were
+added in the tile, each in the wrapper that the lane gates use: the lane
+biases (enabled by a bias beat), the texel input bytes (by the tile
+taking its vector), the hidden bytes (by a requantizer write) and the
+accumulator shadow (by a load and the 16 moves after it, which leave the
+copy all zeros). The enable multiplexers of these registers went, and
+the synthesized tile fell from 17,486 to 16,982 cells.
+
+The tile's whole sign-off in that build passed every check but rebuilt
+and record, which compare with the committed views and figures:
+
+==========================  ===============  ===============
+Tile figure                 tile-record-1    tile-power-1
+==========================  ===============  ===============
+Power, workload at TT       14.675 mW        12.751 mW
+Sequential                  7.584 mW         5.957 mW
+Clock network               3.116 mW         2.670 mW
+Combinational               3.975 mW         4.124 mW
+Shadow registers            1.545 mW         0.966 mW
+Lane bias registers         0.622 mW         0.121 mW
+Hidden bytes                0.415 mW         0.152 mW
+Setup slack at SS           +20.0 ps         +12.6 ps
+Hold slack at FF            +4.0 ps          +7.5 ps
+Hold buffers, routed tile   4.06%            5.95% (flow report)
+Cell area                   3,400.9 um2      3,438.5 um2
+==========================  ===============  ===============
+
+The saving, 1.924 mW a tile, would take the top to about 244.6 mW
+(est., twelve tiles at the new figure and the strip unchanged). The
+mutant check passed both bars with the new gates.
+
+The top did not close with the new tile. Its detailed route left 26
+violations after three calls (metal spacing on M2, M4 and M6 and cut
+spacing on V3, in the last iteration that the log showed), where the
+release layout routes with none. The route script stops when a call no
+longer gains, so ``make layout`` failed at the top's route, and CI would
+fail at its flow stage. The change was therefore reverted (9ec130f). The
+cause of the new violations was not found: the tile's LEF pins are
+unchanged, and the top's placement moves with the tile's new timing
+views. The next attempt needs the top's route to close with the gated
+tile, and adds the SRAM clock gates (cause 2), which this record
+estimates at 26.6 mW.
+
 Not measured
 ------------
 
@@ -481,9 +528,9 @@ Not measured
   workload has rows in 57% of the cycles.
 * Glitch power is not counted, because the activity comes from a
   simulation without cell delays.
-* The savings are not measured. No changed RTL, netlist or layout was
-  built, and the leaf buffer shares assume that each new gate sits above
-  the leaf buffers of its registers.
+* The savings above attempt 1 are not measured, and attempt 1 was
+  measured at the tile only. The leaf buffer shares assume that each new
+  gate sits above the leaf buffers of its registers.
 * The clock-pin split assumes that the timer's per-pin internal power is
   additive, as the timer computes it. It was not compared with a
   transistor-level figure.
