@@ -512,10 +512,23 @@ violations after three calls (metal spacing on M2, M4 and M6 and cut
 spacing on V3, in the last iteration that the log showed), where the
 release layout routes with none. The route script stops when a call no
 longer gains, so ``make layout`` failed at the top's route, and CI would
-fail at its flow stage. The change was therefore reverted (9ec130f). The
-cause of the new violations was not found: the tile's LEF pins are
-unchanged, and the top's placement moves with the tile's new timing
-views. The next attempt needs the top's route to close with the gated
+fail at its flow stage. A CI dry run at 2a0d1a6 (``.ci/run`` in a clean clone,
+empty ``HOME``) ended the same way, ``ci: flow failed``, after lock,
+bench, coverage and mutants had passed. The change was therefore
+reverted (9ec130f). The router's last report places all 26 in one spot
+of about 15 x 14 um at the strip's north edge (x 295 to 310 um, y 42 to
+56 um), 20 of them shorts (14 on M2, 4 on M6, 2 on M4) and six
+end-of-line faults, with the note "more nets than tracks":
+
+.. code-block:: text
+
+   Violations left: 14 Short on M2, 4 Short on M6, 2 Lef58EolKeepOut on M2, 2 Lef58EolKeepOut on M6, 2 Short on M4, 1 Lef58SpacingEndOfLine on M2, 1 Lef58SpacingEndOfLine on M6.
+     6 at ( 297.02 43.38 ) - ( 297.72 44.64 ): more nets than tracks
+     5 at ( 295.48 42.62 ) - ( 296.24 43.13 ): more nets than tracks
+
+The tile's LEF pins are unchanged, so the hot spot comes from the top's
+placement, which moves with the tile's new timing views. Its cells and
+nets were not yet read. The next attempt needs the top's route to close with the gated
 tile, and adds the SRAM clock gates (cause 2), which this record
 estimates at 26.6 mW.
 
