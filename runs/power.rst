@@ -517,14 +517,8 @@ empty ``HOME``) ended the same way, ``ci: flow failed``, after lock,
 bench, coverage and mutants had passed. The change was therefore
 reverted (9ec130f). The router's last report places all 26 in one spot
 of about 15 x 14 um at the strip's north edge (x 295 to 310 um, y 42 to
-56 um), 20 of them shorts (14 on M2, 4 on M6, 2 on M4) and six
-end-of-line faults, with the note "more nets than tracks":
-
-.. code-block:: text
-
-   Violations left: 14 Short on M2, 4 Short on M6, 2 Lef58EolKeepOut on M2, 2 Lef58EolKeepOut on M6, 2 Short on M4, 1 Lef58SpacingEndOfLine on M2, 1 Lef58SpacingEndOfLine on M6.
-     6 at ( 297.02 43.38 ) - ( 297.72 44.64 ): more nets than tracks
-     5 at ( 295.48 42.62 ) - ( 296.24 43.13 ): more nets than tracks
+56 um): 20 shorts (14 on M2, 4 on M6, 2 on M4) and six end-of-line
+faults on M2 and M6, where the router found more nets than tracks.
 
 The tile's LEF pins are unchanged, so the hot spot comes from the top's
 placement, which moves with the tile's new timing views. Its cells and
