@@ -99,8 +99,12 @@ The open items of release 1.0 stand, with these changes:
   survivors, commit a40cff9 after this release). It delays only the
   start of some waves, within every bound that the interface
   specification gives, and stays a survivor.
-* Further DRC draws at the top are recorded in ``runs/`` after this
-  release.
+* Seven more DRC draws at the top (seeds 2 to 8, top-drc-4 to
+  top-drc-10, run on the release layout after this release) found no
+  judged marker. The reports do not name their windows. The project's
+  own placement of the window files puts the union of the eight draws at
+  573 of the 1,016 windows that hold layout, most of them in the strip,
+  so 443 windows, 281 of them inside tiles, are still unread.
 * Two comments in the tile's constraints and floorplan script are still
   written in the first person. They were left as they stand, since
   release 1.0.1 changes no constraint or flow script.

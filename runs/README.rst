@@ -53,6 +53,7 @@ release-1.0.1-check  834157b    make signoff  +20.0/+24.1  0       +4.0/+7.2  n/
 power-split-1        941d691    power         n/a          n/a     n/a        n/a       n/a    n/a         ``power.rst``
 tile-power-1         2a0d1a6    sign-off      +12.6        0       +7.5       n/a       0      3,439       ``power.rst``
 top-route-12         2a0d1a6    route         n/a          n/a     n/a        n/a       26     n/a         ``power.rst``
+top-drc-4..10        4cc198e    drc seeds     n/a          n/a     n/a        n/a       0      n/a         ``top_drc_draws.rst``
 ===================  =========  ============  ===========  ======  =========  ========  =====  ==========  ===========================
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each

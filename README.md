@@ -52,7 +52,7 @@ figures come from its own checks.
 | Static IR drop | 1% tile, 2% top | tile 0.47%; top 1.50% VDD and VSS (10.5 mV) | release-1.0.1-check |
 | Power, workload at TT | (feeds the drop) | tile 14.7 mW; top 267.7 mW with twelve tiles | release-1.0.1-check |
 | Cells | about 25,000 a tile | 21,682 a tile placed (LANES = 32); 58,414 at the top | flat-4; top-route-11 |
-| DRC | no marker beyond a stock block's | tile 0 in 36 of 50 windows in each of four draws; top 0 in 250 of 1,247 windows (one draw) | tile-release-2, drc seeds 2 to 4; top-signoff-3 |
+| DRC | no marker beyond a stock block's | tile 0 in 36 of 50 windows in each of four draws; top 0 in 250 of 1,247 windows in each of eight draws (seeds 1 to 8), 573 distinct windows of the 1,016 that hold layout by the project's own estimate | tile-release-2, drc seeds 2 to 4; release-1.0.1-check, top-drc-4..10 |
 
 What stays open is listed under Open items in [doc/release.rst](doc/release.rst)
 and in `signoff/pending`.
