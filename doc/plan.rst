@@ -875,6 +875,46 @@ check was seen to fail once with a testbench fault switched on by a plusarg
 that no listed run sets (``+fault=ready_early``, ``fill_early``,
 ``lone_short``, ``no_waiting``).
 
+Groups testbench
+~~~~~~~~~~~~~~~~
+
+A second testbench of the top, ``ntd_top_groups_tb``
+(``tb/ntd_top_groups_tb.sv``), tests the bounds for texels that arrive
+together. It runs twice (``+seed=1`` and ``+seed=2``, which also swaps
+the order of the sets). The coverage and mutant checks run it, while the
+sign-off's testbench check runs the design's own testbench alone. A
+random network is loaded into both sets and random latents into all
+three grids. The testbench then sends 1 to 12 texels of one set back to
+back into an idle block with ``res_ready`` high, for each set, and ends
+with pairs whose second texel, of the same set or of the other one, is
+taken 4 cycles after the first. An idle block here has returned every
+earlier result and has had 150 quiet cycles since. Every result must
+come back exactly once, in request order, with its request's tag and the
+model's data. The first result of a lone texel must come within 128
+cycles of its request, and that of every larger group and every pair
+within 164 cycles, since the interface specification gives no tighter
+bound for a group or a pair. The run prints the first and last result
+latency of each group and ``FIGURE group_first_result_max_cycles``, the
+worst first result over groups of 2 to 12.
+
+In run groups-bench-1 (the coverage check with this testbench added,
+before it was listed) the first result took 120 cycles for a lone texel
+and 124 for two texels, 4 more for each further texel, up to 164 for
+twelve, in both sets and at both seeds. A pair took 124 or 125 cycles.
+Each check was seen to fail once with a testbench fault switched on by a
+plusarg that no listed run sets (``+fault=lone_short``, ``group_short``,
+``pair_short``, ``pair_late``, ``wrong_data``, ``wrong_tag``,
+``swapped``, ``phantom``, ``forgotten``, ``repeated``, ``unarmed``,
+``edge_short``).
+
+The bound for twelve texels has no margin. A scratch variant of the
+testbench, not listed, in which the second of twelve texels of one set is
+taken 4 cycles after the first and the rest follow back to back, gives a
+first result of 165 cycles on the unchanged RTL. The interface
+specification bounds only twelve texels sent strictly back to back, so
+no check was added for this case, which is listed here as a weakness of
+the specification's bound.
+
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
@@ -1004,7 +1044,13 @@ apart return their first result in 138 cycles against 124 or 125. No
 result is wrong or out of order. The interface specification bounds
 texels that arrive together only by the 164 cycles of a burst of twelve,
 so no testbench case fails on the mutant, and no equivalence proof can
-pass, since its results leave later.
+pass, since its results leave later. ``ntd_top_groups_tb`` now tests the
+bound for these cases (groups of 2 to 12 texels of one set and pairs
+taken 4 cycles apart, against 164 cycles). The mutant still passes it in
+the mutant check at seed 3 (groups-mutants-1: all 28 of 30, control 16
+of 20, survivors 24, 26, 90, 91, 101 and 108), with its first results at
+141 cycles at most. The default draw with the new testbench
+(groups-mutants-2) gives all 27 of 30 and control 18 of 20, as before.
 
 Sign-off
 ~~~~~~~~

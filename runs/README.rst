@@ -54,6 +54,8 @@ power-split-1        941d691    power         n/a          n/a     n/a        n/
 tile-power-1         2a0d1a6    sign-off      +12.6        0       +7.5       n/a       0      3,439       ``power.rst``
 top-route-12         2a0d1a6    route         n/a          n/a     n/a        n/a       26     n/a         ``power.rst``
 top-drc-4..10        4cc198e    drc seeds     n/a          n/a     n/a        n/a       0      n/a         ``top_drc_draws.rst``
+groups-bench-1       7115572    coverage      n/a          n/a     n/a        n/a       n/a    n/a         ``../doc/plan.rst``
+groups-mutants-1..2  7115572    mutants       n/a          n/a     n/a        n/a       n/a    n/a         ``../doc/plan.rst``
 ===================  =========  ============  ===========  ======  =========  ========  =====  ==========  ===========================
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each

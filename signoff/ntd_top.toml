@@ -52,3 +52,10 @@ built = "build/handoff/ntd_top/ntd_top.lef"
 [[rebuilt]]
 committed = "views/ntd_top_*.lib"
 built = "build/handoff/ntd_top/ntd_top_*.lib"
+
+# Texels that arrive together, against the interface specification's bounds
+[[extra_bench]]
+top = "ntd_top_groups_tb"
+files = ["model/ntd_model_pkg.sv", "tb/ntd_top_groups_tb.sv"]
+inc = ["tb", "tests/cases"]
+plusargs = ["+seed=1", "+seed=2"]
