@@ -98,7 +98,11 @@ The open items of release 1.0 stand, with these changes:
 * Survivor top 3 #108 of the mutant check is analysed (plan, Mutant
   survivors, commit a40cff9 after this release). It delays only the
   start of some waves, within every bound that the interface
-  specification gives, and stays a survivor.
+  specification gives, and stays a survivor. The groups testbench
+  (7189fc8, after this release) tests those bounds for groups of texels
+  and pairs, and found a 165-cycle first result for twelve texels whose
+  second is taken 4 cycles late, a case outside the stated bound (plan,
+  Groups testbench).
 * Seven more DRC draws at the top (seeds 2 to 8, top-drc-4 to
   top-drc-10, run on the release layout after this release) found no
   judged marker. The reports do not name their windows. The project's
