@@ -20,7 +20,8 @@ top (31 checks, its figures within 2% of the record), and passes the
 project's own checks (release-1.0.1-check). The record in
 `runs/signoff.csv` comes from whole runs that pass (tile-record-1,
 top-record-2). The releases are described in
-[doc/release.rst](doc/release.rst). The RTL is frozen at commit 3b807b7,
+[doc/release.rst](doc/release.rst). Where the workload's power goes, and
+a first attempt to cut it, are recorded in [runs/power.rst](runs/power.rst). The RTL is frozen at commit 3b807b7,
 with one later change to an assertion (see `doc/plan.rst`, section RTL
 freeze).
 
