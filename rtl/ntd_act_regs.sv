@@ -3,9 +3,13 @@ module ntd_act_regs #(
     parameter int COPIES = 4
 ) (
     input  logic                 clk,
+    input  logic                 reset,
+    input  logic                 input_clock,
+    input  logic                 hidden_clock,
+    input  logic                 shadow_clock,
+    output logic                 shadow_enable,
 
     // TEXEL INPUTS
-    input  logic                 tex_take,
     input  logic [191:0]         tex_data,
 
     // BROADCAST SELECT
@@ -14,7 +18,6 @@ module ntd_act_regs #(
     output logic [12*COPIES-1:0] activation,
 
     // HIDDEN WRITE
-    input  logic                 hidden_write,
     input  logic [3:0]           hidden_pair,
     input  logic [15:0]          hidden_bytes,
     output logic [47:0]          result_low,
@@ -34,10 +37,8 @@ module ntd_act_regs #(
 
     // TEXEL INPUTS
     for (genvar i = 0; i < 24; i++) begin : g_input
-        always_ff @(posedge clk) begin
-            if (tex_take) begin
-                input_byte[i] <= tex_data[8*i +: 8];
-            end
+        always_ff @(posedge input_clock) begin
+            input_byte[i] <= tex_data[8*i +: 8];
         end
 
         assign input_table[i] = input_byte[i];
@@ -81,8 +82,8 @@ module ntd_act_regs #(
 
     // HIDDEN BYTES
     for (genvar k = 0; k < 16; k++) begin : g_hidden
-        always_ff @(posedge clk) begin
-            if (hidden_write && hidden_pair == 4'(k)) begin
+        always_ff @(posedge hidden_clock) begin
+            if (hidden_pair == 4'(k)) begin
                 hidden[2*k]   <= hidden_bytes[7:0];
                 hidden[2*k+1] <= hidden_bytes[15:8];
             end
@@ -94,6 +95,21 @@ module ntd_act_regs #(
     // SHADOW
     // The shadow moves down two entries every cycle it is not loaded and fills with zeros from the top, so
     // entries 0 and 1 feed the requantizer and the whole copy is quiet once a layer has been read out.
+    // Sixteen moves after a load leave the copy all zeros, so the clock stops
+    // until the next load. Reset starts the count, so power-up contents are
+    // moved out as before.
+    logic [4:0] shadow_moves;
+
+    always_ff @(posedge clk) begin
+        if (reset || shadow_load) begin
+            shadow_moves <= 5'd16;
+        end else if (shadow_moves != 5'd0) begin
+            shadow_moves <= shadow_moves - 5'd1;
+        end
+    end
+
+    assign shadow_enable = shadow_load || (shadow_moves != 5'd0);
+
     for (genvar e = 0; e < 32; e++) begin : g_shadow
         logic [23:0] next;
 
@@ -103,7 +119,7 @@ module ntd_act_regs #(
             assign next = 24'd0;
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge shadow_clock) begin
             if (shadow_load) begin
                 shadow[e] <= shadow_source[24*e +: 24];
             end else begin

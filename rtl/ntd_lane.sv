@@ -5,6 +5,7 @@ module ntd_lane #(
     input  logic                           clk,
     input  logic                           operand_clock,
     input  logic [ACCUMULATORS-1:0]        accumulate_clock,
+    input  logic                           bias_clock,
 
     // OPERANDS
     input  logic [7:0]                     weight,
@@ -115,7 +116,7 @@ module ntd_lane #(
             accumulator <= sum;
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge bias_clock) begin
             if (bias_write[g]) begin
                 bias <= bias_data;
             end

@@ -75,6 +75,11 @@ module ntd_tile #(
     logic [BLOCKS*ACCUMULATORS-1:0]   accumulate_enable;
     logic [BLOCKS-1:0]                operand_clock;
     logic [BLOCKS*ACCUMULATORS-1:0]   accumulate_clock;
+    logic                             bias_clock;
+    logic                             input_clock;
+    logic                             hidden_clock;
+    logic                             shadow_clock;
+    logic                             shadow_enable;
     logic                             operand_first;
     logic                             operand_group;
     logic [31:0]                      bias_write;
@@ -197,6 +202,36 @@ module ntd_tile #(
         );
     end
 
+    // The bias, texel input, hidden and shadow registers hold for most of a
+    // wave, so each group gets a gate of its own.
+    ntd_clock_gate u_bias_gate (
+        .clk         (clk),
+        .enable      (|bias_write),
+        .scan_en     (scan_en),
+        .gated_clock (bias_clock)
+    );
+
+    ntd_clock_gate u_input_gate (
+        .clk         (clk),
+        .enable      (tex_take),
+        .scan_en     (scan_en),
+        .gated_clock (input_clock)
+    );
+
+    ntd_clock_gate u_hidden_gate (
+        .clk         (clk),
+        .enable      (hidden_write),
+        .scan_en     (scan_en),
+        .gated_clock (hidden_clock)
+    );
+
+    ntd_clock_gate u_shadow_gate (
+        .clk         (clk),
+        .enable      (shadow_enable),
+        .scan_en     (scan_en),
+        .gated_clock (shadow_clock)
+    );
+
     // LANES
     for (genvar j = 0; j < LANES; j++) begin : g_lane
         logic [7:0]                  weight;
@@ -235,6 +270,7 @@ module ntd_tile #(
             .clk              (clk),
             .operand_clock    (operand_clock[j/8]),
             .accumulate_clock (accumulate_clock[(j/8)*ACCUMULATORS +: ACCUMULATORS]),
+            .bias_clock       (bias_clock),
             .weight           (weight),
             .activation       (activation[12*(j/8) +: 12]),
             .first            (operand_first),
@@ -250,12 +286,15 @@ module ntd_tile #(
         .COPIES (BLOCKS)
     ) u_act (
         .clk           (clk),
-        .tex_take      (tex_take),
+        .reset         (reset),
+        .input_clock   (input_clock),
+        .hidden_clock  (hidden_clock),
+        .shadow_clock  (shadow_clock),
+        .shadow_enable (shadow_enable),
         .tex_data      (tex_out_data),
         .select_layer  (row_layer),
         .select_input  (row_input),
         .activation    (activation),
-        .hidden_write  (hidden_write),
         .hidden_pair   (hidden_pair),
         .hidden_bytes  (hidden_bytes),
         .result_low    (result_low),
