@@ -2,6 +2,7 @@
   "top": "ntd_top",
   "files": [
     "rtl/ntd_clock_gate.sv",
+    "rtl/ntd_memory_clock_gate.sv",
     "rtl/ntd_lane.sv",
     "rtl/ntd_act_regs.sv",
     "rtl/ntd_requant.sv",

@@ -187,7 +187,17 @@ Reset and wrappers
 ``ntd_reset`` synchronizes ``rst_n`` and drives the strip's reset and each
 column base's ``rst_in_n`` (see Reset below). Memories, clock gates and
 synchronizers sit behind the wrappers ``ntd_sram_256x64``,
-``ntd_sram_64x256``, ``ntd_clock_gate`` and ``ntd_sync``.
+``ntd_sram_64x256``, ``ntd_clock_gate``, ``ntd_memory_clock_gate`` and
+``ntd_sync``.
+
+Each SRAM wrapper clocks its macro through a gate of its own, opened by
+the macro's enable (release 1.1, from the power record's second cause).
+The macros' Liberty charges the clock pin on every edge whatever
+``ce_in``, and an edge with ``ce_in`` low changes no word. The read data
+then holds in the cycles that the kit's model gives as unknown, and the
+read registers beside each macro take it only in the cycle after an
+enabled read. The gate is the kit's strongest (``ICGx8DC``), since it
+drives the 25 fF clock pin in place of a leaf buffer.
 
 Tile
 ----
@@ -218,11 +228,19 @@ no program of its own.
 * ``ntd_tile_ctrl`` decodes the row fields, tracks whether the tile holds
   a vector for the wave, latches the shift and drives the clock gates.
 
-Clock gating covers the multipliers and accumulators only, in groups of
-eight lanes. Lanes 8 to 31 are gated in layer 3, and every lane is gated
-when the tile has no vector or no row is running. The bias registers stay
-on the ungated clock, because they load the next layer's biases while
-their lane is gated.
+Clock gating covers the multipliers and accumulators in groups of eight
+lanes. Lanes 8 to 31 are gated in layer 3, and every lane is gated when
+the tile has no vector or no row is running. Four more gates serve
+registers that hold for most of a wave (release 1.1, from the power
+record's first cause): the lane biases, opened by a bias beat for any
+lane, since they load the next layer's biases while their lane is gated;
+the texel input bytes, opened when the tile takes its vector; the hidden
+bytes, opened by a requantizer write, with the pair select kept as the
+write enable; and the accumulator shadow, opened by a load and the 16
+moves after it, which a 5-bit count tracks and a reset sets to 16 so that
+the copy clears after reset. The texel and result hop registers load in
+every cycle, because the tile testbench checks them in every cycle, and
+they stay on the free clock.
 
 The tile's registers, which set its area and its scan chains (est., the
 first synthesis gives the count):
@@ -577,7 +595,10 @@ one in the channel between c0 and c1 and one between c2 and c3, each
 about 105 um from the entry. Each spine feeds its two columns' tile clock
 pins through the channels under the tile rows, 52.6 um to each side. The
 strip's flip-flops and SRAMs get a conventional tree balanced to the
-tiles' internal insertion.
+tiles' internal insertion. Each SRAM's gate stands beside the macro's
+clock pin and takes the net that feeds the register leaf buffer nearest
+to that pin, so the SRAM is clocked one cell below the same net as the
+registers around it.
 
 * Tile clock pins are matched within 20 ps at every corner, because hold
   on each tile hop rests on that match.

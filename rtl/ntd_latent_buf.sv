@@ -3,6 +3,7 @@ module ntd_latent_buf #(
     parameter int CARRY = 35
 ) (
     input  logic              clk,
+    input  logic              scan_en,
     input  logic              reset,
     input  logic              port_enable,
 
@@ -145,6 +146,7 @@ module ntd_latent_buf #(
 
     ntd_sram_256x64 u_fine0 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (memory_enable[0]),
         .write      (memory_write[0]),
         .address    (memory_address[0]),
@@ -154,6 +156,7 @@ module ntd_latent_buf #(
 
     ntd_sram_256x64 u_fine1 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (memory_enable[1]),
         .write      (memory_write[1]),
         .address    (memory_address[1]),
@@ -163,6 +166,7 @@ module ntd_latent_buf #(
 
     ntd_sram_256x64 u_fine2 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (memory_enable[2]),
         .write      (memory_write[2]),
         .address    (memory_address[2]),
@@ -172,6 +176,7 @@ module ntd_latent_buf #(
 
     ntd_sram_256x64 u_fine3 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (memory_enable[3]),
         .write      (memory_write[3]),
         .address    (memory_address[3]),
@@ -181,6 +186,7 @@ module ntd_latent_buf #(
 
     ntd_sram_256x64 u_coarse0 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (memory_enable[4]),
         .write      (memory_write[4]),
         .address    (memory_address[4]),
@@ -190,6 +196,7 @@ module ntd_latent_buf #(
 
     ntd_sram_256x64 u_coarse1 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (memory_enable[5]),
         .write      (memory_write[5]),
         .address    (memory_address[5]),

@@ -1,6 +1,7 @@
 // Single-port 256 x 64 latent memory.
 module ntd_sram_256x64 (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        enable,
     input  logic        write,
     input  logic [7:0]  address,
@@ -8,8 +9,22 @@ module ntd_sram_256x64 (
     output logic [63:0] read_data
 );
 
+    // The macro takes a clock edge only in cycles with its enable high. Its
+    // Liberty charges the clock pin on every edge, whatever ce_in, and with
+    // ce_in low an edge changes no word. The read data then holds where the
+    // model gives an unknown, and the read registers beside the macro take it
+    // only in the cycle after an enabled read.
+    logic memory_clock;
+
+    ntd_memory_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .scan_en     (scan_en),
+        .gated_clock (memory_clock)
+    );
+
     fakeram_256x64 u_sram (
-        .clk     (clk),
+        .clk     (memory_clock),
         .ce_in   (enable),
         .we_in   (write),
         .addr_in (address),

@@ -131,6 +131,7 @@ module ntd_top #(
         .CARRY (CARRY)
     ) u_latent_buf (
         .clk            (clk),
+        .scan_en        (scan_en),
         .reset          (reset),
         .port_enable    (port_enable),
         .read_valid     (read_valid),
@@ -268,6 +269,7 @@ module ntd_top #(
         .LANES (LANES)
     ) u_weight_store (
         .clk                (clk),
+        .scan_en            (scan_en),
         .reset              (reset),
         .weight_valid       (weight_valid),
         .bias_valid         (bias_valid),

@@ -3,6 +3,7 @@ module ntd_weight_store #(
     parameter int LANES = 32
 ) (
     input  logic         clk,
+    input  logic         scan_en,
     input  logic         reset,
 
     // CONFIGURATION
@@ -279,6 +280,7 @@ module ntd_weight_store #(
 
     ntd_sram_64x256 u_set0 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (memory_enable[0]),
         .write      (memory_write[0]),
         .address    (memory_address[0]),
@@ -288,6 +290,7 @@ module ntd_weight_store #(
 
     ntd_sram_64x256 u_set1 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (memory_enable[1]),
         .write      (memory_write[1]),
         .address    (memory_address[1]),
