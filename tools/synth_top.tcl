@@ -52,6 +52,8 @@ if {[file exists $tile_lib]} {
     read_rtl -top ntd_top -blackbox ntd_tile {*}$sources
 }
 read_sdc -read_dir /opt/signoff constraints/ntd_top_func.sdc
+set_dont_touch [get_cells -hierarchical -filter "ref_name == ntd_clock_gate"]
+set_dont_touch [get_cells -hierarchical -filter "ref_name == ntd_memory_clock_gate"]
 
 # SYNTHESIS
 synthesize -effort high -stages $output/synth_stages
