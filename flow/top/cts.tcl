@@ -158,14 +158,28 @@ set inst [place_clock_buffer clock_strip_east $spine_cell $spine_east $tap_y]
 set strip_east [drive_net $inst $spine_low_east]
 
 # SINKS
-# The SRAMs stay off the taps while the tree is built, which would give
-# them a macro tree of their own, clocked apart from their registers.
+# Each SRAM's clock comes through a clock gate of its own. The gates stay
+# off the taps while the tree is built, which would give them a branch of
+# their own, clocked apart from the registers around the SRAM.
+proc memory_gate {inst} {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
 set memories {}
 foreach iterm $sinks {
     set inst [$iterm getInst]
     if {[$inst getMaster] eq $tile_master} {
         $iterm connect [dict get $rows $inst]
     } elseif {[[$inst getMaster] isBlock]} {
+        error "cts: SRAM [$inst getName] takes the clock without its gate"
+    } elseif {[memory_gate $inst]} {
         lappend memories $iterm
     } elseif {[lindex [$inst getLocation] 0] < $clock_x} {
         $iterm connect $strip_west
@@ -186,10 +200,29 @@ clock_tree_synthesis \
     {*}$::env(CTS_ARGS)
 
 # SRAM CLOCKS
-# Each SRAM gets a buffer of its own beside its clock pin, a twin of the
-# register leaf buffer nearest to the pin and fed from the same net. It is
-# clocked with the registers around it, and its 25 fF pin does not load
-# their leaf.
+# Each SRAM's gate stands where a leaf buffer of its own would, beside the
+# clock pin, and takes the net that feeds the register leaf buffer nearest
+# to the pin. The SRAM is then clocked with the registers around it, one
+# cell below the same net, and its 25 fF pin does not load their leaf.
+# Places a cell that placement left elsewhere with its centre near x y, on
+# the row and site grid, and keeps it there.
+proc move_clock_cell {inst x y} {
+    set block [ord::get_db_block]
+    set master [$inst getMaster]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
+            set spacing [$row getSpacing]
+            set left [expr {[$box xMin] + (($x - [$master getWidth] / 2 - [$box xMin]) / $spacing) * $spacing}]
+            set left [expr {max([$box xMin], min($left, [$box xMax] - [$master getWidth]))}]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $left [$box yMin]
+            $inst setPlacementStatus FIRM
+            return
+        }
+    }
+    error "cts: no row at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) for [$inst getName]"
+}
 set leaves {}
 foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm CLK]
@@ -202,9 +235,16 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set index 0
+set gates {}
 foreach iterm $memories {
-    lassign [$iterm getAvgXY] found pin_x pin_y
+    set gate [$iterm getInst]
+    set sram_pin ""
+    foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$pin getInst] getMaster] isBlock]} {
+            set sram_pin $pin
+        }
+    }
+    lassign [$sram_pin getAvgXY] found pin_x pin_y
     set nearest ""
     foreach leaf [dict keys $leaves] {
         lassign [$leaf getLocation] x y
@@ -214,24 +254,30 @@ foreach iterm $memories {
             set best $distance
         }
     }
-    set memory [$iterm getInst]
+    set memory [$sram_pin getInst]
     set box [$memory getBBox]
-    set step [ord::microns_to_dbu 3.5]
+    # The gate's near edge stands 3 um from the SRAM, clear of the keep-out
+    # and of the row's end tap.
+    set step [expr {[ord::microns_to_dbu 3.0] + [[$gate getMaster] getWidth] / 2}]
     set x [expr {[$memory getOrient] eq "MY" ? [$box xMax] + $step : [$box xMin] - $step}]
-    set inst [place_clock_buffer clock_memory_$index [[$nearest getMaster] getName] $x $pin_y]
-    $iterm connect [drive_net $inst [[$nearest findITerm A] getNet]]
-    incr index
+    move_clock_cell $gate $x $pin_y
+    $iterm connect [[$nearest findITerm A] getNet]
+    lappend gates [$gate getName]
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
 }
-set_dont_touch [get_cells clock_memory_*]
-set_dont_touch [get_nets clock_memory_*]
+if {[llength $gates] != 8} {
+    error "cts: expected 8 SRAM clock gates, found [llength $gates]"
+}
+set_dont_touch [get_cells $gates]
+set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $gates] -filter "direction == output"]]
 
 # KEEP-OUTS UNDER CLOCK BUFFERS
-# The clock buffers stand on their planned points. Where one of them falls
-# on a keep-out that placement left under the grid's straps, the keep-out
-# goes.
+# The clock buffers and the SRAM gates stand on their planned points.
+# Where one of them falls on a keep-out that placement left under the
+# grid's straps, the keep-out goes.
 set clock_buffers {}
 foreach inst [$block getInsts] {
-    if {[string match clock_* [$inst getName]]} {
+    if {[string match clock_* [$inst getName]] || [lsearch -exact $gates [$inst getName]] >= 0} {
         lappend clock_buffers $inst
     }
 }
