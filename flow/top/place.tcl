@@ -130,6 +130,24 @@ buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_R
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# CONSTANT NETS
+# The design repair leaves one tie cell for each pin that takes a constant.
+# Those nets stay so: a repair that buffered one tie to the eleven
+# constant result inputs of a top-row tile put several tile port nets on
+# one top net, whose parasitics the tile's SPEF then gives more than once.
+set constant_nets 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setDoNotTouch 1
+                incr constant_nets
+            }
+        }
+    }
+}
+puts "constant nets held as the repair left them: $constant_nets"
 repair_timing -setup
 
 # DETAILED PLACEMENT
