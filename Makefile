@@ -29,7 +29,7 @@ help:
 	@echo "make equivalence      the last netlist of each level against its RTL"
 	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 	@echo "make own-checks       the project's own checks on the routed levels"
-	@echo "make signoff          every level to GDS and its views, the whole sign-off, then the own checks"
+	@echo "make signoff          every level to GDS and its views, the whole sign-off under the release bars, then the own checks"
 
 # SIGN-OFF GROUPS
 lock:
@@ -112,10 +112,13 @@ own-checks: layout
 # One level at a time, the tile first, since the top's levels check reads
 # the tile's run. The hand-off views are built first, since the rebuilt
 # check compares them with views/. The own checks run whatever the verdict.
+# The release bars apply, so that a release commit is signed off by this
+# one command; SIGNOFF_FLAGS= runs the sign-off without them.
+SIGNOFF_FLAGS ?= --release
 signoff: layout handoff-built
 	@status=0; \
-	signoff run signoff/ntd_tile.toml -j 8 --out $(BUILD)/signoff/ntd_tile || status=1; \
-	signoff run signoff/ntd_top.toml -j 4 --out $(BUILD)/signoff/ntd_top || status=1; \
+	signoff run signoff/ntd_tile.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ntd_tile || status=1; \
+	signoff run signoff/ntd_top.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ntd_top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
