@@ -36,11 +36,11 @@ set_load 4.0 [all_outputs]
 # differ by 20 ps (m), so the hop closes flat when
 #   setup: input_max + output_max >= 709 - 21 + m + wire = 708 + wire
 #   hold:  input_min + output_min <= 8 - m = -12
-# We take 715 and -15, which leaves 7 ps for the channel wire and 3 ps of
-# hold margin, and split setup about evenly: 333 ps for the path from pin
-# to register and 328 ps from register to pin. An output must hold 33 ps
-# after the edge at FF, which the register and the port buffer give. Scan
-# shift keeps the same budgets.
+# The budgets are 715 and -15, which leave 7 ps for the channel wire and
+# 3 ps of hold margin, and setup is split about evenly: 333 ps for the path
+# from pin to register and 328 ps from register to pin. An output must
+# hold 33 ps after the edge at FF, which the register and the port buffer
+# give. Scan shift keeps the same budgets.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set input_max 355.0

@@ -27,9 +27,9 @@ set cell_area [expr {$cell_area + $outputs * [master_area [$db findMaster BUFx4_
 
 # The core is inset by one row at the top and bottom and by twice that at
 # the sides. With a die of N rows, N a multiple of 4, both die and core are
-# then exactly twice as wide as tall and on the M5 track grid. We take the
-# smallest such die that holds the cells at 66% or less, since placement
-# repair adds about two points.
+# then exactly twice as wide as tall and on the M5 track grid. The die is
+# the smallest such die that holds the cells at 66% or less, since
+# placement repair adds about two points.
 set site [[$db findLib asap7sc7p5t_28_R_1x_220121a] findSite asap7sc7p5t]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 set utilization 0.66
