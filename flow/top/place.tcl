@@ -110,6 +110,53 @@ foreach strap $straps {
 }
 puts "placement keep-outs under the grid's M5 straps: $keep_outs"
 
+# CONSTANT NETS
+# Every pin that takes a constant gets a tie cell of its own, which
+# placement puts beside it, and those nets are held before the
+# timing-driven placement can buffer them. Left to placement and repair,
+# one tie fed the 71 constant result inputs of tile c0 r3 through
+# buffers, so that several tile port nets shared one top net, whose
+# parasitics the tile's SPEF then gives more than once to the flat
+# timing. The scan inputs' tie is left alone: scan stitching takes its
+# pins.
+set constant_nets 0
+set tie_index 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match TIE* [$master getName]] || [$inst getName] eq "scan_tie"} {
+        continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set output $iterm
+        }
+    }
+    if {$output eq ""} {
+        continue
+    }
+    set net [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $output} {
+            lappend loads $iterm
+        }
+    }
+    foreach load [lrange $loads 1 end] {
+        set tie [odb::dbInst_create [ord::get_db_block] $master "constant_tie_$tie_index"]
+        set tie_net [odb::dbNet_create [ord::get_db_block] "constant_tie_${tie_index}_net"]
+        $load disconnect
+        $load connect $tie_net
+        [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+        $tie_net setDoNotTouch 1
+        incr tie_index
+        incr constant_nets
+    }
+    $net setDoNotTouch 1
+    incr constant_nets
+}
+puts "constant nets, one tie a pin, held: $constant_nets"
+
 # GLOBAL PLACEMENT
 # The strip is planned at 60%, and the channels take only port buffers,
 # repeaters and the column bases' registers.
@@ -130,24 +177,6 @@ buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_R
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-
-# CONSTANT NETS
-# The design repair leaves one tie cell for each pin that takes a constant.
-# Those nets stay so: a repair that buffered one tie to the eleven
-# constant result inputs of a top-row tile put several tile port nets on
-# one top net, whose parasitics the tile's SPEF then gives more than once.
-set constant_nets 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match TIE* [[$inst getMaster] getName]]} {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                [$iterm getNet] setDoNotTouch 1
-                incr constant_nets
-            }
-        }
-    }
-}
-puts "constant nets held as the repair left them: $constant_nets"
 repair_timing -setup
 
 # DETAILED PLACEMENT
