@@ -151,25 +151,11 @@ foreach row {0 1} {
 # fed like them, the west half on one and the east half on the other. The
 # tree built below the taps then starts where the tile clock pins do, and
 # its own insertion stands against the tiles' internal one.
-# Two delay buffers beside each tap, west of it, hold the strip's tree back
-# by about 40 ps at SS. The tile's clock gates put its registers about
-# 30 ps later behind its clock pin, and with the taps fed straight from
-# the spines the column bases' result registers were clocked 134 ps
-# before the tile registers that feed them (flat, against 120).
 set tap_y [expr {$base - [ord::microns_to_dbu 2.0]}]
-set spine_width [[[ord::get_db] findMaster $spine_cell] getWidth]
-set inst [place_clock_buffer clock_strip_west_delay_0 $spine_cell [expr {$spine_west - 2 * $spine_width}] $tap_y]
-set feed [drive_net $inst $spine_low]
-set inst [place_clock_buffer clock_strip_west_delay_1 $spine_cell [expr {$spine_west - $spine_width}] $tap_y]
-set feed [drive_net $inst $feed]
 set inst [place_clock_buffer clock_strip_west $spine_cell $spine_west $tap_y]
-set strip_west [drive_net $inst $feed]
-set inst [place_clock_buffer clock_strip_east_delay_0 $spine_cell [expr {$spine_east - 2 * $spine_width}] $tap_y]
-set feed [drive_net $inst $spine_low_east]
-set inst [place_clock_buffer clock_strip_east_delay_1 $spine_cell [expr {$spine_east - $spine_width}] $tap_y]
-set feed [drive_net $inst $feed]
+set strip_west [drive_net $inst $spine_low]
 set inst [place_clock_buffer clock_strip_east $spine_cell $spine_east $tap_y]
-set strip_east [drive_net $inst $feed]
+set strip_east [drive_net $inst $spine_low_east]
 
 # SINKS
 # Each SRAM's clock comes through a clock gate of its own. The gates stay
@@ -202,7 +188,7 @@ foreach iterm $sinks {
     }
 }
 set_dont_touch [get_cells clock_*]
-set_dont_touch [get_nets {clk clock_root_net clock_trunk* clock_spine* clock_row* clock_strip_*_delay_*}]
+set_dont_touch [get_nets {clk clock_root_net clock_trunk* clock_spine* clock_row*}]
 
 # STRIP TREE
 # Skew is bounded so that the tree is not spent on timing: the port
