@@ -110,53 +110,6 @@ foreach strap $straps {
 }
 puts "placement keep-outs under the grid's M5 straps: $keep_outs"
 
-# CONSTANT NETS
-# Every pin that takes a constant gets a tie cell of its own, which
-# placement puts beside it, and those nets are held before the
-# timing-driven placement can buffer them. Left to placement and repair,
-# one tie fed the 71 constant result inputs of tile c0 r3 through
-# buffers, so that several tile port nets shared one top net, whose
-# parasitics the tile's SPEF then gives more than once to the flat
-# timing. The scan inputs' tie is left alone: scan stitching takes its
-# pins.
-set constant_nets 0
-set tie_index 0
-foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {![string match TIE* [$master getName]] || [$inst getName] eq "scan_tie"} {
-        continue
-    }
-    set output ""
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            set output $iterm
-        }
-    }
-    if {$output eq ""} {
-        continue
-    }
-    set net [$output getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {$iterm ne $output} {
-            lappend loads $iterm
-        }
-    }
-    foreach load [lrange $loads 1 end] {
-        set tie [odb::dbInst_create [ord::get_db_block] $master "constant_tie_$tie_index"]
-        set tie_net [odb::dbNet_create [ord::get_db_block] "constant_tie_${tie_index}_net"]
-        $load disconnect
-        $load connect $tie_net
-        [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
-        $tie_net setDoNotTouch 1
-        incr tie_index
-        incr constant_nets
-    }
-    $net setDoNotTouch 1
-    incr constant_nets
-}
-puts "constant nets, one tie a pin, held: $constant_nets"
-
 # GLOBAL PLACEMENT
 # The strip is planned at 60%, and the channels take only port buffers,
 # repeaters and the column bases' registers.
@@ -178,6 +131,103 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
+
+# CONSTANT NETS
+# Every pin that takes a constant gets a tie cell of its own, and those
+# nets are held. Placement and repair buffer a tie like any net: one tie
+# fed the 71 constant result inputs of tile c0 r3 through buffers, so that
+# several tile port nets shared one top net, whose parasitics the tile's
+# SPEF then gave more than once to the flat timing (top-route-14). Each
+# buffer or inverter tree below a tie goes, and each pin at its end takes a
+# tie of the value that the tree gave it, where the tree's last cell stood.
+# The scan inputs' tie is left alone: scan stitching has taken its pins.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tie_low [$db findMaster TIELOx1_ASAP7_75t_R]
+set tie_high [$db findMaster TIEHIx1_ASAP7_75t_R]
+proc output_term {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+# Returns the pins below a net with the value each takes, and collects the
+# buffers and inverters on the way in ::tree_cells.
+proc constant_loads {net value location} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        set output [output_term $inst]
+        if {$output ne "" && [regexp {^(BUF|INV)} $name]} {
+            lappend ::tree_cells $inst
+            set next [expr {[string match INV* $name] ? !$value : $value}]
+            lappend found {*}[constant_loads [$output getNet] $next [$inst getLocation]]
+        } else {
+            lappend found [list $iterm $value $location]
+        }
+    }
+    return $found
+}
+set ties {}
+foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]] && [$inst getName] ne "scan_tie"} {
+        lappend ties $inst
+    }
+}
+set constant_pins 0
+set removed 0
+set tie_index 0
+foreach tie $ties {
+    set output [output_term $tie]
+    if {$output eq ""} {
+        continue
+    }
+    set net [$output getNet]
+    set value [expr {[string match TIEHI* [[$tie getMaster] getName]] ? 1 : 0}]
+    set ::tree_cells {}
+    set loads [constant_loads $net $value [$tie getLocation]]
+    set nets [list $net]
+    foreach cell $::tree_cells {
+        lappend nets [[output_term $cell] getNet]
+    }
+    set ports 0
+    foreach tree_net $nets {
+        incr ports [llength [$tree_net getBTerms]]
+    }
+    if {$ports} {
+        $net setDoNotTouch 1
+        continue
+    }
+    foreach load $loads {
+        lassign $load iterm load_value location
+        $iterm disconnect
+        set master [expr {$load_value ? $tie_high : $tie_low}]
+        set new_tie [odb::dbInst_create $block $master "constant_tie_$tie_index"]
+        set new_net [odb::dbNet_create $block "constant_tie_${tie_index}_net"]
+        $new_tie setLocation {*}$location
+        $new_tie setPlacementStatus PLACED
+        [$new_tie findITerm [expr {$load_value ? "H" : "L"}]] connect $new_net
+        $iterm connect $new_net
+        $new_net setDoNotTouch 1
+        incr tie_index
+        incr constant_pins
+    }
+    foreach cell [lsort -unique $::tree_cells] {
+        odb::dbInst_destroy $cell
+        incr removed
+    }
+    odb::dbInst_destroy $tie
+    foreach tree_net [lsort -unique $nets] {
+        odb::dbNet_destroy $tree_net
+    }
+}
+puts "constant pins with a tie of their own: $constant_pins, tie buffers removed: $removed"
 
 # DETAILED PLACEMENT
 # Legalizing moves cells on tight paths, so setup is repaired once more
