@@ -1073,6 +1073,33 @@ of 20, survivors 24, 26, 90, 91, 101 and 108), with its first results at
 141 cycles at most. The default draw with the new testbench
 (groups-mutants-2) gives all 27 of 30 and control 18 of 20, as before.
 
+The clock gates of release 1.1 change both levels' RTL, so the default
+draw changed too (run mutants-1.1, ``make mutants`` on the release 1.1
+RTL). It passes both bars: the tile has all 30 of 30 and control 18 of
+20, the top all 27 of 30 and control 16 of 20. Its survivors, each
+against the reason above or a new one:
+
+=====================================================  ==================================================
+Mutant (release 1.1 default draw)                      Why no run catches it
+=====================================================  ==================================================
+tile #91: ``row_valid`` copy not reset                 as tile (earlier)
+tile #101: ``!sum_layer3`` stuck at 1                  power only, as tile 1 #26
+top #3: c2 r1 result valid into c2 r0 at 1             as top (earlier), result valid at 1
+top #6: c1 r0 accumulate clock gate enable at 1        power only
+top #31: weight memory enable of set 1 during reset    as top (earlier); with the SRAM gate the memory
+                                                       also takes clock edges in reset, and the read
+                                                       is overwritten before any use
+top #93: c1 r0 shadow move count never falls           power only: the count stays at the 16 that reset
+                                                       sets, so the shadow gate stays open and the
+                                                       shadow shifts in every cycle, as it did on the
+                                                       free clock before release 1.1
+top #96: c1 r2 shadow gate enable stuck at 1           power only, as top #93
+top #98: c0 r0 ``active`` set by reset                 as top (earlier), a tile's ``active``
+top #104: preload hint taken while idle                as top (earlier), preload hint loading while idle
+=====================================================  ==================================================
+
+The draws at seeds 2 and 3 were not run on the release 1.1 RTL.
+
 Sign-off
 ~~~~~~~~
 
