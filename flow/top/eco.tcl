@@ -34,6 +34,9 @@ set input [expr {[file exists $work.odb] ? $work : "$results/5_route"}]
 # extracted, took up to 4 ps of what it had gained on the old ones.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.0}]
+# Data slews are held this share (%) under the constraints' limit, which
+# the counts of slew misses in the report then stand against.
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0.0}]
 set aim 5.0
 
 proc note {text} {
@@ -72,6 +75,9 @@ note "session $session: $step at [string toupper $corner] on [file tail $input].
 foreach mode {shift func} {
     read_spef $input.spef
     read_sdc constraints/ntd_top_$mode.sdc
+    if {$slew_margin > 0} {
+        set_max_transition [expr {200.0 * (1.0 - $slew_margin / 100.0)}] -data_path [get_clocks clk]
+    }
     read_spef $input.spef
     set before($mode) [measure input $mode]
 }
