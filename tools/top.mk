@@ -106,12 +106,17 @@ $(TOP_DIR)/5_route.odb: $(TOP_STAMPS)/route
 # ECO
 # Seven router sessions of one corner each: timing at FF, repairs at SS,
 # FF, SS and SS, and timing of the result at both corners. A session with
-# nothing to repair changes nothing.
-TOP_ECO = $(TOP_PNR) flow/top/eco.tcl
+# nothing to repair changes nothing. The repairs keep hold 10 ps above 0
+# and data slews 5% under their limit: on top-route-20 the router's timer
+# read hold +1.6 ps and no slew miss, where sign-off read hold -5.7 ps at
+# an input port and one slew of 203.3 ps against 200 (top-signoff-4).
+TOP_ECO_MARGINS = ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=5
+TOP_ECO = $(TOP_ECO_MARGINS) $(TOP_PNR) flow/top/eco.tcl
 
 $(TOP_STAMPS)/eco: $(TOP_DIR)/5_route.odb FORCE
+	@mkdir -p $(TOP_STAMPS) && echo '$(TOP_ECO_MARGINS)' > $(TOP_STAMPS)/eco_args
 	@scripts/content_stamp $@ $< $(TOP_DIR)/5_route.spef $(TOP_SDC) $(TOP_SETTINGS) flow/top/eco.tcl \
-	    $(TOP_TILE_VIEWS)/ntd_tile_ss.lib $(TOP_TILE_VIEWS)/ntd_tile_ff.lib
+	    $(TOP_TILE_VIEWS)/ntd_tile_ss.lib $(TOP_TILE_VIEWS)/ntd_tile_ff.lib $(TOP_STAMPS)/eco_args
 
 $(TOP_DIR)/5_eco.odb: $(TOP_STAMPS)/eco
 	$(call top_run,ECO_SESSION=1 $(TOP_ECO),5_eco_1)
