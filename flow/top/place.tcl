@@ -227,6 +227,8 @@ foreach tie $ties {
         odb::dbNet_destroy $tree_net
     }
 }
+# The new ties take their supply pins as every cell does.
+global_connect
 puts "constant pins with a tie of their own: $constant_pins, tie buffers removed: $removed"
 
 # DETAILED PLACEMENT
