@@ -170,11 +170,13 @@ notch, and the shader core's grid connects to them. Inside the block the
 static drop from those straps to the cells is at most 3% a rail, 1% in
 the tile and 2% at the top, so the shader core's own drop adds to that.
 
-The block draws 267.8 mW at TT on the workload (top-signoff-3), each
-tile counted at the power of its own sign-off run, 14.7 mW
-(tile-release-2). The top's static drop is 1.50% (10.5 mV) on each rail
-of its 2% share, worst at a clock buffer in the east of the strip, and
-the tile's 0.47% of its 1%, so the block uses at most 1.97% of the 3%. The SRAMs' power rests on their
+The block draws 218.6 mW at TT on the workload (top-record-3), each
+tile counted at the power of its own sign-off run, 12.8 mW
+(tile-record-2). The top's static drop is 1.23% (8.6 mV) on each rail
+of its 2% share, worst at the tiles of column c0, and the tile's 0.43%
+of its 1%, so the block uses at most 1.66% of the 3%. These are the
+figures of main after the clock gates of release 1.1; release 1.0.1
+drew 267.8 mW with drops of 1.50% and 0.47%. The SRAMs' power rests on their
 typical-only views and is an estimate.
 
 Port timing

@@ -697,19 +697,22 @@ Load                 Number  Each (mW)    Source
 ===================  ======  ===========  ========================
 ``fakeram_256x64``   6       2.0          listed in the limits
 ``fakeram7_64x256``  2       2.5          listed in the limits
-``ntd_tile``         12      14.7         tile-release-2
+``ntd_tile``         12      12.8         tile-record-2
 ===================  ======  ===========  ========================
 
 The tile's figure is its workload power at TT from its own sign-off run,
-which also read a drop of 0.47% inside the tile. Twelve tiles draw about
-176 mW, ten times the SRAMs' 17 mW, so the top's drop is set by the
-tiles. The first top sign-off (top-signoff-1) read 2.33% on VDD and
+which also read a drop of 0.43% inside the tile (0.47% before release
+1.1). Twelve tiles draw about 153 mW (176 mW before release 1.1), nine
+times the SRAMs' 17 mW, so the top's drop is set by the tiles. The first top sign-off (top-signoff-1) read 2.33% on VDD and
 2.11% on VSS, over the top's share of 2%, at the tile centres of column
 c0. The top's M7 straps now run in eight pairs per tile pitch (13.422 um)
 with one pair astride each tile's middle (``runs/top_ir_grid.rst``).
 The top's sign-off then read 1.42% (top-signoff-2), and on the final
 layout 1.50% on each rail (10.5 mV) for 267.8 mW, worst at a clock
-buffer in the east of the strip (top-signoff-3).
+buffer in the east of the strip (top-signoff-3). With the clock gates of
+release 1.1 the tile draws 12.8 mW and the top 218.6 mW, and the top's
+drop is 1.23% on each rail (8.6 mV), worst at the tiles of column c0
+(top-record-3); the tile's own drop is 0.43% (tile-record-2).
 
 Timing budgets
 --------------
@@ -1152,3 +1155,11 @@ calls for it. One has since been made: ecaffda arms the tile's result
 collision assertion only after a first reset, because the top's
 gate-level simulation from random starts failed on it at time 0. Both
 levels' netlists stayed byte-identical.
+
+Release 1.1 changes the RTL twice, each for its cause in the power
+record (``runs/power.rst``, Causes and fixes): 6d29952 gates the tile's
+lane biases, texel input bytes, hidden bytes and accumulator shadow
+(cause 1), and d2bcdeb gates each SRAM's clock with its enable (cause
+2). The locked testbenches, both levels' equivalence proofs (sign-off's
+equivalence and RTL checks), the coverage bar and both mutant bars pass
+with them (tile-record-2, top-record-3, mutants-1.1).

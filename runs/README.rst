@@ -56,6 +56,27 @@ top-route-12         2a0d1a6    route         n/a          n/a     n/a        n/
 top-drc-4..10        4cc198e    drc seeds     n/a          n/a     n/a        n/a       0      n/a         ``top_drc_draws.rst``
 groups-bench-1       7115572    coverage      n/a          n/a     n/a        n/a       n/a    n/a         ``../doc/plan.rst``
 groups-mutants-1..2  7115572    mutants       n/a          n/a     n/a        n/a       n/a    n/a         ``../doc/plan.rst``
+tile-record-2        fb2f0b8    record        +12.6        0       +7.5       n/a       0      3,439       ``power.rst``
+mutants-1.1          d2bcdeb    mutants       n/a          n/a     n/a        n/a       n/a    n/a         ``../doc/plan.rst``
+top-route-13         d2bcdeb    route         -119.2       n/a     -0.1       n/a       n/a    n/a         ``power.rst``
+top-route-14         efc1e61    route         +40.4        0       +0.6       0         0      9,748       ``power.rst``
+flat-5               efc1e61    flat          +6.8         0       n/a        n/a       n/a    n/a         ``power.rst``
+top-route-15         6c763bf    route         +9.0         0       +0.2       0         0      9,799       ``power.rst``
+flat-6               6c763bf    flat          n/a          n/a     n/a        n/a       n/a    n/a         ``power.rst``
+top-route-16         fb2f0b8    route         -31.6        -89.6   +3.9       0         0      9,754       ``power.rst``
+flat-7               fb2f0b8    flat          -31.6        -89.6   +3.9       n/a       n/a    n/a         ``power.rst``
+top-route-17         fb2f0b8    ECO           -56.0        -554.0  +8.7       0         n/a    n/a         ``power.rst``
+top-route-18         fb2f0b8    ECO           -8.7         -8.7    +21.9      0         2      n/a         ``power.rst``
+top-route-19         a3714d7    ECO           -12.2        -29.3   +12.3      0         2      n/a         ``power.rst``
+top-route-20         a3714d7    final         +53.6        0       +0.7       0         0      9,778       ``power.rst``
+flat-8               a3714d7    flat          +6.8         0       +1.3       n/a       n/a    n/a         ``power.rst``
+power-b-1            a3714d7    power         n/a          n/a     n/a        n/a       n/a    n/a         ``power.rst``
+top-route-21         a3714d7    route         -14.4        -22.7   -8.7       0         n/a    n/a         ``power.rst``
+top-signoff-4        f654d20    sign-off      n/a          n/a     -5.7       n/a       n/a    n/a         ``power.rst``
+top-route-22         a820bd0    ECO           +12.6        0       +17.0      0         0      n/a         ``power.rst``
+top-record-3         a820bd0    record        +23.7        0       +15.8      n/a       0      9,997       ``power.rst``
+flat-9               a820bd0    flat          +6.8         0       +8.2       n/a       n/a    n/a         ``power.rst``
+ci-1.1-1             a820bd0    CI            n/a          n/a     n/a        n/a       n/a    n/a         ``power.rst``
 ===================  =========  ============  ===========  ======  =========  ========  =====  ==========  ===========================
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each

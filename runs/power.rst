@@ -7,7 +7,9 @@ sign-off run (tile-record-1), so the tiles make 176.10 mW. The rest is
 the strip's cells and the eight SRAMs. This record splits both figures
 by kind of cell and by unit, sets the busiest registers and nets against
 the tile schedule, and ranks the causes with the saving that each fix
-points to. It is the state before any change.
+points to. The sections up to Attempt 1 give the state before any
+change, and the section Release 1.1 the state after the two fixes that
+release 1.1 makes.
 
 Runs and inputs
 ---------------
@@ -525,6 +527,164 @@ placement, which moves with the tile's new timing views. Its cells and
 nets were not yet read. The next attempt needs the top's route to close with the gated
 tile, and adds the SRAM clock gates (cause 2), which this record
 estimates at 26.6 mW.
+
+Release 1.1: gates on the tile's holding registers and on the SRAM clocks
+-------------------------------------------------------------------------
+
+Release 1.1 makes the fixes of causes 1 and 2, each at its cause:
+
+* The tile's four gates of attempt 1, unchanged (6d29952, the RTL of
+  2a0d1a6).
+* A clock gate in each SRAM wrapper, opened by the macro's enable
+  (d2bcdeb). With ``ce_in`` low an edge changes no word, and the read
+  registers beside each macro take the read data only in the cycle after
+  an enabled read, so the gate changes no result. Each gate stands beside
+  its macro's clock pin, in place of the leaf buffer that the flow gave
+  each SRAM, and takes the net that feeds the nearest register leaf
+  buffer (efc1e61). The first build used the tile's gate cell
+  (``ICGx1``), which drove the 25 fF clock pin with 386 ps of slew and
+  clocked the SRAMs 93 ps after their registers; global routing then
+  missed setup by 119 ps (top-route-13). The kit's strongest gate
+  (``ICGx8DC``) clocks them with the registers around them.
+
+The gated tile's views moved the top's placement, and three flow changes
+followed from what the routed runs showed, none of them a power fix:
+
+* The top routes with the gated tile. The hot spot of attempt 1
+  (top-route-12) did not come back in any of the eight routed or partly
+  routed runs top-route-14 to top-route-21; the route script is unchanged.
+* Constant nets. Placement's repair had buffered one tie to the 71
+  constant result inputs of tile c0 r3, so that the flat timing read
+  that tile's port parasitics several times into one net and could not
+  judge (flat-5). Each constant pin now gets a tie of its own after that
+  repair (a3714d7).
+* ECO margins. Sign-off read hold at an input port 7 ps worse than the
+  router's timer, and one slew 2% over the limit (top-signoff-4). The
+  ECO now repairs hold to 10 ps and data slews to 5% under the limit
+  (c8d8aa2). The top then has 4,693 hold buffers, against 1,357 at
+  release 1.0.1.
+* Skew between the tiles and the column bases. The tile's gates clock
+  its registers about 30 ps later behind its clock pin (tile insertion
+  197 to 247 ps at SS in the flow's report, against 170 to 215). Flat,
+  a tile's result register is then clocked 138 ps after the column base
+  register that it feeds (flat-8, against 120). Holding the strip's tree
+  or the column bases' registers back met the bar, but cost the routed
+  top its setup (top-route-15 to 19 and 21). The miss stands in the
+  pending list (``ntd_top_skew``), with flat setup and hold met.
+
+Runs of this section:
+
+================  =========  ==============================================================
+Run               Commit     What it showed
+================  =========  ==============================================================
+tile-record-2     fb2f0b8    the gated tile's whole sign-off, SIGNOFF PASS, 12.751 mW
+mutants-1.1       d2bcdeb    both levels' mutant check on the release 1.1 RTL, both bars met
+top-route-13      d2bcdeb    SRAM gates of ``ICGx1``: global route -119.2 ps, stopped
+top-route-14      efc1e61    ``ICGx8DC`` gates: routed clean, setup +40.4 ps; flat-5 skew
+                             134.0 ps, SPEF read with 60 messages
+top-route-20      a3714d7    ties mended after repair: no slew miss after routing, setup
+                             +53.6 ps and hold +0.7 ps (flow); flat-8 setup and hold met,
+                             skew 138.4 ps
+power-b-1         a3714d7    ``--only power`` on top-route-20 without the tile figure:
+                             strip and SRAM Liberty power 48.33 mW and stated SRAM 17.0 mW
+top-signoff-4     f654d20    the top's sign-off on top-route-20, stopped after hold at FF
+                             (-5.7 ps at an input port) and one slew (203.3 ps) failed
+top-route-22      a820bd0    top-route-20 with the ECO's margins: setup +12.6 ps, hold
+                             +17.0 ps (flow), the same layout as a clean rebuild
+top-record-3      a820bd0    the top's whole sign-off on top-route-22, recorded
+================  =========  ==============================================================
+
+The runs top-route-15 to 19 and 21 are listed in ``runs/README.rst``.
+
+Power after
+~~~~~~~~~~~
+
+The top draws 218.57 mW at TT on the same workload (top-record-3),
+against 267.73 mW in top-record-2: 49.16 mW, or 18.4%, less, and
+22.4 mW under the 241 mW target of release 1.1. The tiles count 153.01 mW
+(twelve times the 12.751 mW of tile-record-2), the strip's cells and
+the SRAMs' Liberty power 48.56 mW, and the SRAMs' stated power 17.0 mW.
+The saving splits into 23.09 mW from the tile's gates, counted twelve
+times, and 26.59 mW from the SRAM gates, against the 23.1 mW that
+attempt 1 gave and the 26.6 mW estimated for cause 2 under Causes and
+fixes. The strip's own cells moved by +0.51 mW, most of it 3,336 more
+hold buffers (0.30 mW) that the ECO's hold margin added.
+
+Tile, tile-record-2 (12.751 mW, 22,096 placed cells), by kind of cell.
+The register figures hold their clock pins, which this split does not
+separate, and the clock-pin split of power-split-1 was not run again:
+
+=====================================  ======  ========  =========  =======  =======  ==============
+Part                                   Cells   Internal  Switching  Leakage  Total    Before
+=====================================  ======  ========  =========  =======  =======  ==============
+Registers with their clock pins        4,332   5.440     0.514      0.003    5.957    7.584
+Clock tree buffers and inverters       210     1.118     1.523      0.001    2.642    3.094
+Clock gates (``ICGx1``)                12      0.014     0.013      0.000    0.028    0.022
+Combinational logic                    12,448  1.077     1.525      0.006    2.608    2.562
+Repair buffers                         1,392   0.109     0.569      0.011    0.689    0.688
+Port buffers                           1,194   0.188     0.217      0.000    0.405    0.424
+Hold buffers                           2,508   0.331     0.090      0.000    0.421    0.301
+Total                                  22,096  8.277     4.452      0.022    12.751   14.675
+=====================================  ======  ========  =========  =======  =======  ==============
+
+By register group, against tile-record-1 (mW):
+
+=================================  =====  ==========  ==========
+Registers                          Bits   Before      After
+=================================  =====  ==========  ==========
+``u_act.shadow``                   768    1.545       0.966
+lane ``bias``                      384    0.622       0.121
+``u_act.hidden``                   256    0.415       0.152
+``u_act.input_byte``               192    0.304       0.006
+lane ``accumulator``               768    0.974       0.979
+lane ``product_sum``               480    0.876       0.878
+``u_io.row_out_weights``           256    0.623       0.625
+``u_io.tex_out_data``              192    0.332       0.331
+=================================  =====  ==========  ==========
+
+The four gated groups fell by 1.641 mW and the clock tree by 0.452 mW,
+since the gates stop the leaf buffers below them. The hold buffers rose
+from 1,673 to 2,508 cells (0.301 to 0.421 mW, 4.06% to 5.95% of cell
+area): the gated registers are clocked later, behind their gate, than
+the ungated registers that feed them.
+
+Top, top-record-3 (218.57 mW), by kind of cell, against top-record-2
+(mW). The register rows hold their clock pins here too:
+
+=====================================  ======  ========  =========  =======  =======  ==========
+Part                                   Cells   Internal  Switching  Leakage  Total    Before
+=====================================  ======  ========  =========  =======  =======  ==========
+Registers with their clock pins        14,893  25.467    0.639      0.012    26.118   25.913
+Clock tree buffers and inverters       346     2.941     7.602      0.001    10.545   10.516
+Clock gates (``ICGx8DC``, SRAMs)       8       0.013     0.018      0.000    0.031    0
+SRAMs, Liberty (clock pins and data)   8       3.822     0.083      1.031    4.937    31.523
+Combinational logic                    30,669  0.374     1.028      0.012    1.414    1.442
+Repair buffers                         10,674  1.071     3.891      0.040    5.003    4.990
+Port buffers                           273     0.038     0.084      0.000    0.122    0.154
+Hold buffers                           4,693   0.259     0.133      0.001    0.393    0.096
+SRAMs, stated power                    8       n/a       n/a        n/a      17.000   17.000
+Tiles, their own run                   12      n/a       n/a        n/a      153.008  176.100
+Total                                                                        218.571  267.733
+=====================================  ======  ========  =========  =======  =======  ==========
+
+The SRAMs' Liberty power by macro is 0.32 to 0.52 mW for the six
+latent macros and 1.91 and 0.81 mW for the two weight sets, against
+3.79 mW each before, which follows the share of cycles with ``ce_in``
+high (5 to 10% and 45% and 18%). The clock tree to the strip's
+registers is unchanged, since every strip register is still on the
+free clock (cause 3).
+
+Not done, and why
+~~~~~~~~~~~~~~~~~
+
+The two fixes meet the target, and none of the other causes was tried
+in release 1.1: gates on the strip's holding registers (cause 3, 20 to
+28 mW est.), held broadcast copies in layer 3 (cause 4), the bias
+sideband (cause 5), the clock tree's leaf buffers (cause 6), repair and
+hold buffers (cause 7) and threshold swaps (cause 8). Cause 3 is the
+largest left; it changes the strip's RTL in many units, and its gated
+registers would again move the strip's clock arrivals against the
+tiles, which limits the skew between them (see above).
 
 Not measured
 ------------
