@@ -6,6 +6,47 @@ command in a clean clone with an empty build folder, gives
 ``SIGNOFF PASS`` at both levels and the project's own checks pass. Only
 the branch main is kept, so a release is named by its commit.
 
+Toward release 1.1 (not released)
+---------------------------------
+
+Main at bc039d1 is the candidate for release 1.1, the power recovery of
+``runs/power.rst``. It is not a release yet: ``make signoff`` in a clean
+clone of it has not been run, and with it the release bars.
+
+* RTL: clock gates on the tile's lane biases, texel input bytes, hidden
+  bytes and accumulator shadow (6d29952), and on each SRAM's clock
+  (d2bcdeb, with ``ntd_memory_clock_gate``).
+* Flow: the SRAM gates stand in place of the SRAM leaf buffers
+  (efc1e61); constant pins get their own ties after placement's repair
+  (a3714d7, a820bd0); the top's ECO repairs hold to 10 ps and slews to
+  5% under the limit (ca7c266, c8d8aa2).
+* ``make signoff`` now applies the release bars (136e955), an open item
+  of release 1.0.1.
+* The two first-person comments in the tile's constraints and floorplan
+  script are rewritten (51ea854); the tile rebuilt from them gave the
+  same views.
+* Whole sign-off runs on layouts built from the committed scripts, each
+  recorded in ``runs/signoff.csv``: tile-record-2 (``SIGNOFF PASS``,
+  12.751 mW, setup +12.6 ps at SS, hold +7.5 ps at FF, drop 0.43%) and
+  top-record-3 (``SIGNOFF PASS``, 30 checks, 218.57 mW against 267.73 mW
+  at release 1.0.1, setup +23.7 ps, hold +15.8 ps, drop 1.23% on each
+  rail).
+  The tile's whole sign-off under the release bars on the same layout
+  gave ``SIGNOFF PASS``, 29 checks (tile-release-3,
+  ``signoff run signoff/ntd_tile.toml --release``). The top's run under
+  the release bars was not made.
+* CI: a dry run of ``.ci/run`` in a clean clone of a820bd0, the last
+  commit that changes a test input or the flow, with an empty ``HOME``,
+  ended ``ci: 13 passed, 0 failed`` in 46 minutes (ci-1.1-1).
+
+New open item: flat skew between a tile's result register and the
+column base register that it feeds is 138.6 ps at SS against 120
+(``ntd_top_skew`` in ``signoff/pending``, flat-9). Flat setup and hold
+are met at every corner. The tile's gates clock its registers about
+30 ps later behind its pin, and each fix tried at the top (the strip's
+tree or the column bases' registers held back) met the skew but cost
+the routed top its setup; the runs are in ``runs/power.rst``.
+
 Release 1.0.1
 -------------
 

@@ -77,6 +77,7 @@ top-route-22         a820bd0    ECO           +12.6        0       +17.0      0 
 top-record-3         a820bd0    record        +23.7        0       +15.8      n/a       0      9,997       ``power.rst``
 flat-9               a820bd0    flat          +6.8         0       +8.2       n/a       n/a    n/a         ``power.rst``
 ci-1.1-1             a820bd0    CI            n/a          n/a     n/a        n/a       n/a    n/a         ``power.rst``
+tile-release-3       bc039d1    release       +12.6        0       +7.5       n/a       0      3,439       ``../doc/release.rst``
 ===================  =========  ============  ===========  ======  =========  ========  =====  ==========  ===========================
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each

@@ -10,7 +10,7 @@ two weight SRAMs, the wave control and the result collector (`ntd_top`).
 The block is built in ASAP7 at 1.41 GHz (709 ps), timed at SS with 5% OCV
 and closed for hold at FF.
 
-![Routed top level: twelve tiles in four columns, the notch to the northeast, SRAMs in the south strip](doc/images/ntd_top_route.png)
+![Routed top level: twelve tiles in four columns, the notch to the northeast, SRAMs in the south strip (the flow's route picture of top-route-22)](doc/images/ntd_top_route.png)
 
 **Status: both levels signed off (release 1.0.1, commit 834157b).**
 `make signoff`, run as one command in a clean clone of 834157b with an
@@ -20,10 +20,20 @@ top (31 checks, its figures within 2% of the record), and passes the
 project's own checks (release-1.0.1-check). The record in
 `runs/signoff.csv` comes from whole runs that pass (tile-record-1,
 top-record-2). The releases are described in
-[doc/release.rst](doc/release.rst). Where the workload's power goes, and
-a first attempt to cut it, are recorded in [runs/power.rst](runs/power.rst). The RTL is frozen at commit 3b807b7,
-with one later change to an assertion (see `doc/plan.rst`, section RTL
-freeze).
+[doc/release.rst](doc/release.rst). The RTL is frozen at commit 3b807b7;
+later changes are listed in `doc/plan.rst`, section RTL freeze.
+
+**Release 1.1 in preparation (main at bc039d1).** Clock gates on the
+tile's holding registers and on each SRAM's clock, both from the power
+record ([runs/power.rst](runs/power.rst), causes 1 and 2), take the
+workload power at TT from 267.7 to 218.6 mW at the top and from 14.7 to
+12.8 mW in a tile. The whole sign-off of each level passes on layouts
+built from the committed scripts (tile-record-2, top-record-3), the
+tile's also under the release bars (tile-release-3), and CI passes
+(ci-1.1-1). Not yet done: `make signoff` in a clean clone, which
+names the release, and so its `--release` bars. One own check misses
+and stands in `signoff/pending`: flat skew between the tiles' result
+registers and the column bases is 138.6 ps at SS against 120.
 
 ## Targets and results
 
@@ -55,6 +65,26 @@ figures come from its own checks.
 | Cells | about 25,000 a tile | 21,682 a tile placed (LANES = 32); 58,414 at the top | flat-4; top-route-11 |
 | DRC | no marker beyond a stock block's | tile 0 in 36 of 50 windows in each of four draws; top 0 in 250 of 1,247 windows in each of eight draws (seeds 1 to 8), 573 distinct windows of the 1,016 that hold layout by the project's own estimate | tile-release-2, drc seeds 2 to 4; release-1.0.1-check, top-drc-4..10 |
 
+Figures of the release 1.1 candidate that moved (tile-record-2 and
+top-record-3 are whole sign-off runs; flat-9 is the own checks of the CI
+dry run ci-1.1-1 on its own clean build):
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Power, workload at TT | top 241 mW (release 1.1) | tile 12.751 mW; top 218.57 mW with twelve tiles | tile-record-2, top-record-3 |
+| Setup, functional mode, SS | 709 ps | tile +12.6 ps; top +23.7 ps (both sign-off); flat +6.8 ps, port paths +21.4 ps | tile-record-2, top-record-3, flat-9 |
+| Hold at FF | 0 ps slack | tile +7.5 ps; top +15.8 ps (both sign-off); flat +8.2 ps | tile-record-2, top-record-3, flat-9 |
+| Tile-to-tile hops, flat | setup and hold met | setup +239.2 ps at SS, hold +64.8 ps at FF | flat-9 |
+| Skew at the registers, flat | 120 ps | 138.6 ps at SS, 108.2 at TT, 90.5 at FF, between a tile's result register and its column base (pending `ntd_top_skew`) | flat-9 |
+| Insertion delay, flat | at most 640 ps | 481.3 ps at SS, 305.8 ps at FF | flat-9 |
+| Clock slew, flat | 100 ps | 87.0 ps at SS | flat-9 |
+| Tile clock-pin match, flat | 20 ps | 12.0 ps at SS | flat-9 |
+| Static IR drop | 1% tile, 2% top | tile 0.43%; top 1.23% VDD and VSS (8.6 mV) | tile-record-2, top-record-3 |
+| SLVT share | at most 25% of cells | tile 4.0%; top 5.9% | flat-9 (own checks) |
+| Hold buffers | under 7% of cell area | tile 5.95%; top 3.61% | flat-9 (own checks) |
+| Utilization, placed | tile 66%, strip 60% | 66.2%, 62.9% | ci-1.1-1 |
+| Scan chains | 16, balanced within 10% | 4,179 to 4,180 flip-flops, all 16 flushed | ci-1.1-1 |
+
 What stays open is listed under Open items in [doc/release.rst](doc/release.rst)
 and in `signoff/pending`.
 
@@ -75,7 +105,7 @@ The flow, the benches and the checks run from `make`:
 | `make gate` | the placed-design gate: constraints, placement, supplies, slack |
 | `make equivalence` | each level's last netlist proved equal to its RTL |
 | `make own-checks` | the project's own checks on the routed levels, each with a failing twin |
-| `make signoff` | both levels to GDS and their hand-off views, the whole sign-off of each, then the own checks |
+| `make signoff` | both levels to GDS and their hand-off views, the whole sign-off of each under the release bars (`SIGNOFF_FLAGS=` leaves them out), then the own checks |
 
 `build/` holds every generated file and is never committed.
 
