@@ -1101,7 +1101,23 @@ top #98: c0 r0 ``active`` set by reset                 as top (earlier), a tile'
 top #104: preload hint taken while idle                as top (earlier), preload hint loading while idle
 =====================================================  ==================================================
 
-The draws at seeds 2 and 3 were not run on the release 1.1 RTL.
+The draws at seeds 2 and 3 on the release 1.1 RTL (runs mutants-1.1-2
+and mutants-1.1-3, ``signoff run signoff/ntd_<level>.toml --only mutants
+--seed N``) pass both bars: tile 29 and 30 of 30, control 19 and 15 of
+20; top 28 and 27 of 30, control 18 and 16 of 20. Their survivors that
+the release 1.1 gates bring are all power only, since each leaves a gate
+open where it would close and the gated registers then load what they
+held: tile 2 #20 (the act registers' reset stuck on, which holds the
+shadow count at 16), tile 3 #97, #101 and #104 (the shadow count never
+reaches 0), top 2 #12 (a shadow gate's test enable stuck at 1), top 2
+#110 and top 3 #15 (a shadow gate's enable stuck at 1). The others
+repeat sites listed above: tile 2 #93 and tile 3 #108 (operand enables),
+tile 3 #98 (``row_group``), top 2 #11 (dispatch ``assign_valid`` set by
+reset), top 2 #104 (``done`` set by column results), top 3 #25 and #27
+(``location_valid`` clear), top 3 #90 (wave queue read pointer), #91
+(work on a first row without vector), #101 (c0 r0 ``pending``) and #109
+(preload hint never set while idle). No port-level check can tell a
+power-only mutant from the design, and none of these was proved equal.
 
 Sign-off
 ~~~~~~~~

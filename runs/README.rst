@@ -78,6 +78,7 @@ top-record-3         a820bd0    record        +23.7        0       +15.8      n/
 flat-9               a820bd0    flat          +6.8         0       +8.2       n/a       n/a    n/a         ``power.rst``
 ci-1.1-1             a820bd0    CI            n/a          n/a     n/a        n/a       n/a    n/a         ``power.rst``
 tile-release-3       bc039d1    release       +12.6        0       +7.5       n/a       0      3,439       ``../doc/release.rst``
+mutants-1.1-2..3     b1ba6d8    mutants       n/a          n/a     n/a        n/a       n/a    n/a         ``../doc/plan.rst``
 ===================  =========  ============  ===========  ======  =========  ========  =====  ==========  ===========================
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each
