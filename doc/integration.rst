@@ -134,11 +134,15 @@ Clock
 ``clk`` is the only clock, at 709 ps in function and up to 100 MHz in
 scan shift. The block has no generated clock and drives no clock out.
 Insertion delay from the ``clk`` pin to the block's registers, counted
-flat through the tiles, is 321.2 to 451.2 ps at SS, 247.4 to 345.2 ps at
-TT and 205.2 to 287.2 ps at FF (limit 640 ps). Skew between register and
-SRAM clock pins that share a path is 111.8 ps at SS in the timer's own
-count with uncertainty, within the limit of 120 ps. Clock slew is at
-most 77.3 ps at SS against the constraints' 100 ps.
+flat through the tiles, is 325.4 to 481.3 ps at SS, 249.9 to 367.4 ps at
+TT and 207.0 to 305.8 ps at FF (limit 640 ps). Skew between register and
+SRAM clock pins that share a path is 138.6 ps at SS, 108.2 ps at TT and
+90.5 ps at FF, between a tile's result register and its column base;
+the limit of 120 ps is missed at SS and the item is pending (release
+note, Open items). Flat setup and hold are met at every corner with that
+skew. Clock slew is at most 87.0 ps at SS against the constraints'
+100 ps. These are the project's flat clock check on the release 1.1
+layouts (release-1.1-check-1).
 
 The port budgets below count from the mean clock arrival at the block's
 registers. The shader core's tree should therefore drive the ``clk`` pin
@@ -175,7 +179,7 @@ tile counted at the power of its own sign-off run, 12.8 mW
 (tile-record-2). The top's static drop is 1.23% (8.6 mV) on each rail
 of its 2% share, worst at the tiles of column c0, and the tile's 0.43%
 of its 1%, so the block uses at most 1.66% of the 3%. These are the
-figures of main after the clock gates of release 1.1; release 1.0.1
+figures of release 1.1; release 1.0.1
 drew 267.8 mW with drops of 1.50% and 0.47%. The SRAMs' power rests on their
 typical-only views and is an estimate.
 

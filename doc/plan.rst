@@ -621,6 +621,16 @@ own check is the gating check on the enable path, which is timed against
 that early clock and covered by the slack check. Counted as a capturing
 register, the gate would only add the depth of its branch to the skew.
 
+Release 1.1 misses the skew target at SS: 138.6 ps between a tile's
+result register and its column base (release-1.1-check-1), pending as
+``ntd_top_skew``. The tile's twelve clock gates are the kit's ``ICGx1``,
+and the tree builder adds levels below each weak gate and holds the
+free branches back to match, so the tile's registers arrive about 65 ps
+later behind its clock pin than with a strong gate. A trial build with
+the gates swapped for ``ICGx4`` in SLVT in the layout met the skew
+(96.3 ps, flat-12), but is not in the release (``runs/power.rst``,
+Skew, third attempt).
+
 Reset
 -----
 

@@ -6,46 +6,176 @@ command in a clean clone with an empty build folder, gives
 ``SIGNOFF PASS`` at both levels and the project's own checks pass. Only
 the branch main is kept, so a release is named by its commit.
 
-Toward release 1.1 (not released)
----------------------------------
+Release 1.1
+-----------
 
-Main at bc039d1 is the candidate for release 1.1, the power recovery of
-``runs/power.rst``. It is not a release yet: ``make signoff`` in a clean
-clone of it has not been run, and with it the release bars.
+Release 1.1 is commit 876ba9d of main. It recovers power at the same
+clock, outline and floorplan, from the power record ``runs/power.rst``:
+the workload draws 218.57 mW at TT at the top, against 267.73 mW at
+release 1.0.1 (top-record-2), and 12.751 mW in a tile, against
+14.675 mW (tile-record-1). The target of 241 mW is met. Every sign-off
+bar of release 1.0 holds at both levels. One own check misses: flat
+skew between a tile and its column base, 138.6 ps at SS against 120,
+listed in ``signoff/pending`` after three attempts. The commits after
+876ba9d change only the documents and the text of that pending row.
 
-* RTL: clock gates on the tile's lane biases, texel input bytes, hidden
-  bytes and accumulator shadow (6d29952), and on each SRAM's clock
-  (d2bcdeb, with ``ntd_memory_clock_gate``).
-* Flow: the SRAM gates stand in place of the SRAM leaf buffers
-  (efc1e61); constant pins get their own ties after placement's repair
-  (a3714d7, a820bd0); the top's ECO repairs hold to 10 ps and slews to
-  5% under the limit (ca7c266, c8d8aa2).
-* ``make signoff`` now applies the release bars (136e955), an open item
-  of release 1.0.1.
-* The two first-person comments in the tile's constraints and floorplan
-  script are rewritten (51ea854); the tile rebuilt from them gave the
-  same views.
-* Whole sign-off runs on layouts built from the committed scripts, each
-  recorded in ``runs/signoff.csv``: tile-record-2 (``SIGNOFF PASS``,
-  12.751 mW, setup +12.6 ps at SS, hold +7.5 ps at FF, drop 0.43%) and
-  top-record-3 (``SIGNOFF PASS``, 30 checks, 218.57 mW against 267.73 mW
-  at release 1.0.1, setup +23.7 ps, hold +15.8 ps, drop 1.23% on each
-  rail).
-  The tile's whole sign-off under the release bars on the same layout
-  gave ``SIGNOFF PASS``, 29 checks (tile-release-3,
-  ``signoff run signoff/ntd_tile.toml --release``). The top's run under
-  the release bars was not made.
-* CI: a dry run of ``.ci/run`` in a clean clone of a820bd0, the last
-  commit that changes a test input or the flow, with an empty ``HOME``,
-  ended ``ci: 13 passed, 0 failed`` in 46 minutes (ci-1.1-1).
+Changes
+~~~~~~~
 
-New open item: flat skew between a tile's result register and the
-column base register that it feeds is 138.6 ps at SS against 120
-(``ntd_top_skew`` in ``signoff/pending``, flat-9). Flat setup and hold
-are met at every corner. The tile's gates clock its registers about
-30 ps later behind its pin, and each fix tried at the top (the strip's
-tree or the column bases' registers held back) met the skew but cost
-the routed top its setup; the runs are in ``runs/power.rst``.
+* RTL, from the power record (causes 1 and 2): clock gates on the
+  tile's lane biases, texel input bytes, hidden bytes and accumulator
+  shadow (6d29952), and on each SRAM's clock, opened by the macro's
+  enable (d2bcdeb, with the new wrapper ``ntd_memory_clock_gate``). The
+  synthesis script keeps the SRAM gates as written (a6be25c).
+* Layout flow: each SRAM gate stands beside its macro's clock pin in
+  place of the SRAM leaf buffer (efc1e61); the strip's taps are fed
+  straight from the spines (9d04fbe); constant pins get a tie of their
+  own after placement's repair, with supply pins (a3714d7, a820bd0);
+  the top's ECO repairs hold to 10 ps and data slews to 5% under the
+  limit (ca7c266, c8d8aa2).
+* Constraints: two comments rewritten in the impersonal voice
+  (51ea854); no constraint changed.
+* ``make signoff`` applies the release bars (136e955), an open item of
+  release 1.0.1.
+* Views rebuilt (f654d20, 7931e95) and the record renewed from whole
+  runs that pass (bc039d1: tile-record-2, top-record-3).
+
+Power before and after
+~~~~~~~~~~~~~~~~~~~~~~
+
+At TT on the locked bench's workload, in mW, from each level's whole
+sign-off (``runs/power.rst``, Power after, splits them by register group
+and by kind of cell). release-1.1-check-1 gave the same totals.
+
+=====================================  ===============  ===============
+Part                                   Before           After
+=====================================  ===============  ===============
+Tile (tile-record-1, tile-record-2)    14.675           12.751
+  registers with their clock pins      7.584            5.957
+  clock tree buffers                   3.094            2.642
+  clock gates                          0.022            0.028
+  combinational logic                  2.562            2.608
+  repair, port and hold buffers        1.413            1.515
+Top (top-record-2, top-record-3)       267.733          218.571
+  twelve tiles                         176.100          153.008
+  SRAMs, Liberty                       31.523           4.937
+  SRAMs, stated                        17.000           17.000
+  strip registers with clock pins      25.913           26.118
+  strip clock tree and SRAM gates      10.516           10.576
+  strip logic, repair, port and hold   6.682            6.932
+=====================================  ===============  ===============
+
+Sign-off
+~~~~~~~~
+
+Run release-1.1-check-1 was ``make signoff`` in a clean clone of
+876ba9d, next to the locked limits, with an empty build folder and an
+empty ``HOME``, on 15 cores. It built both levels from RTL to GDS and
+their views, signed off the tile and then the top under the release
+bars, and ran the own checks. It took 96 minutes and ended with exit
+status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS ntd_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS ntd_top: 31 passed; not applicable: frozen, antenna, faults
+   own checks: all passed
+
+The lock, rebuilt (tile 5 of 5, top 4 of 4) and record (tile 14 of 14,
+top 17 of 17) checks passed. The own clock check passed with the
+pending row ``ntd_top_skew`` read for its four misses (pairs for setup
+and hold, in both modes at SS).
+
+============================  ===============================  ==================================
+Figure                        release-1.1-check-1              Record or trial run
+============================  ===============================  ==================================
+Setup at SS                   tile +12.6 ps, top +23.7 ps      same (tile-record-2, top-record-3)
+Hold at FF                    tile +7.5 ps, top +15.8 ps       same
+Power, workload at TT         tile 12.751 mW, top 218.57 mW    same
+Static drop                   tile 0.43%, top 1.23% (8.6 mV)   same
+Texel interval, latency       8 cycles, 120 cycles             same
+Flat setup at SS, hold at FF  +6.84 ps, +8.16 ps               same (flat-9)
+Flat hops, setup and hold     +239.17 ps, +64.80 ps            same
+Skew at the registers, SS     138.56 ps (pairs), 101.18 ps     same; pending ``ntd_top_skew``
+                              late-arrival spread
+Insertion delay, SS and FF    481.30 ps, 305.81 ps             same
+Clock slew                    87.04 ps at SS                   same
+Tile clock-pin match, SS      11.99 ps                         12.0 ps
+Straight crossings            4,776 of 4,776                   same
+Scan                          16 of 16 chains flushed          same (ci-1.1-1)
+Utilization, placed           tile 66.2%, strip 62.9%          same (ci-1.1-1)
+SLVT share, hold buffers      4.0% / 5.9%, 5.95% / 3.61%       same
+DRC, judged markers           0 (tile 36 of 50 windows,        same
+                              top 250 of 1,247)
+============================  ===============================  ==================================
+
+Views
+~~~~~
+
+The committed views (``views/``) are those of 7931e95, and the rebuilt
+check held them to the clean clone's build. The sha256 sums of that
+build's views:
+
+===========================  ================================================================
+View                         sha256
+===========================  ================================================================
+``ntd_tile.gds``             e85c28a5f7a644d5bb71afc6f204129c79370085d1764012d1c7f0632ae0544e
+``ntd_tile.v``               00692f821f716bfba7401b0ad9763347a12c124bbcfd3ca561861fa2f492fe27
+``ntd_tile_*.spef``          098b94ee06d64e18d8ffa67cbf9b73d1939c106e6efffac2fc47176419b020a6
+``ntd_top.gds``              932dcafb225b13357870779778ec6308ba990bf736cfff24732b72cc4a4e148e
+``ntd_top.v``                87f4c219d026b711e561828dce1e52c49c2ea287674d4f673d7b2d659a5ee363
+``ntd_top_*.spef``           e4fe73ba172a00cca0d2c021bf22879245355b59938af8a70a94f460ebcf81f1
+``views/ntd_tile.lef``       7b052c5da6d982d5d08584f496480bf8b54b22b472474d4f9e3cf0ef61a430f9
+``views/ntd_tile_ss.lib``    0d8afefcf123b4455c4ada16a744c50f08f22193390613c7a7f8df973bef67d8
+``views/ntd_tile_ff.lib``    c9b66645e90b56a5f00d68a0f19f78df88d14f175a33bed4f8f0b0d6d6bd54fa
+``views/ntd_tile_tt.lib``    d6f5b82f30e1b737668a19d80b55be93cac113a01e1db196209433ce77fa5dc2
+``views/ntd_tile_pins.txt``  5ba4e6f2f6c153df7cb3a422f15453713b6b545bbc5003910f6fd53c3b649a7f
+``views/ntd_top.lef``        9b543ae9469d91ed5062da6712ae8d56aec63808bbe06ce2743acd4a7751a0e6
+``views/ntd_top_ss.lib``     64be8dcfd53c270999c2cd5ceb14a543b0f8c2b1a197413d8c5110d9c0089847
+``views/ntd_top_ff.lib``     59e23fe7daff51ba003adb0f87e16aa81de8a2f6cc332d3eaaeaf4aee1cdc2fc
+``views/ntd_top_tt.lib``     f9a6649b271ef7209c7d3b581eeac4c109496e3787fbdab3e765776fd72c4079
+===========================  ================================================================
+
+The three SPEF files of a level are one extraction, since the kit's
+extraction rules hold one model. The top's GDS carries its build date,
+so its sum changes from build to build.
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+A dry run of ``.ci/run`` in a clean clone of a820bd0, the last commit
+before the release that changes a test input or the flow, with an empty
+``HOME``, ended ``ci: 13 passed, 0 failed`` in 46 minutes (ci-1.1-1).
+The CI of the landing at 876ba9d passed in 42 minutes.
+
+Open items
+~~~~~~~~~~
+
+* Flat skew between a tile's result register and its column base,
+  138.6 ps at SS against 120 (``ntd_top_skew``). Three attempts are in
+  ``runs/power.rst``: the strip's tree held back, the column bases'
+  registers held back (each met the skew and missed setup in the routed
+  top), and the tile's twelve clock gates swapped for ``ICGx4`` in SLVT
+  in its layout. The third met the skew (96.3 ps, flat-12) with flat
+  setup and hold met, and took the tile to 11.893 mW, but the top's
+  whole sign-off on it failed one data slew of 236.5 ps against 200
+  on a net that the router detoured after the ECO's last repair
+  (top-record-4). It is not in this release.
+* The ECO scripts of both levels put a cell that the repair moved back
+  in its old place but not in its old orientation. The release's
+  layouts route clean, so no cell was left across two rows there, but a
+  trial build stopped on such a short (top-route-23).
+* Power: causes 3 to 9 of the power record were not tried; cause 3,
+  gates on the strip's holding registers, is the largest left (20 to
+  28 mW est.). The tiles are counted at each tile's own bench run, not
+  on the top's workload, and glitch power is not counted
+  (``runs/power.rst``, Not measured).
+* The open items of release 1.0.1 below stand, but for the first-person
+  comments, which are rewritten: SRAM views typical-only, DRC sampled,
+  ``ntd_top_flow_hold`` pending, mutant survivors listed in the plan
+  (the new survivors of release 1.1 are power-only mutants of the tile's
+  shadow gate), reset cases, the 165-cycle groups case, and no reading
+  of the views by the shader core's tools.
 
 Release 1.0.1
 -------------
