@@ -269,7 +269,7 @@ proc cell_state {inst} {
             lappend pins [[$iterm getMTerm] getName] [$net getName]
         }
     }
-    list [[$inst getMaster] getName] [$inst getLocation] $pins
+    list [[$inst getMaster] getName] [$inst getLocation] $pins [$inst getOrient]
 }
 set snapshot [dict create]
 foreach inst [$block getInsts] {
@@ -322,17 +322,19 @@ if {"hold" in $repairs} {
 set_case_analysis 0 [get_ports scan_en]
 
 # LEGALIZE
-# Cells that keep their master go back to where they stood, since repair
-# moves some to make room, and are locked, so that only new and resized
-# cells move.
+# Cells that keep their master go back to where they stood, in their
+# orientation, since repair moves some to make room, and are locked, so
+# that only new and resized cells move. A cell that went back to its
+# place in the orientation of another row shorted its supply rails.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $snapshot $name]} {
         continue
     }
-    lassign [dict get $snapshot $name] master location
+    lassign [dict get $snapshot $name] master location - orient
     if {$master eq [[$inst getMaster] getName]} {
+        $inst setOrient $orient
         $inst setLocation {*}$location
         $inst setPlacementStatus LOCKED
         lappend locked $inst
