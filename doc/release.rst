@@ -17,7 +17,8 @@ release 1.0.1 (top-record-2), and 12.751 mW in a tile, against
 bar of release 1.0 holds at both levels. One own check misses: flat
 skew between a tile and its column base, 138.6 ps at SS against 120,
 listed in ``signoff/pending`` after three attempts. The commits after
-876ba9d change only the documents and the text of that pending row.
+876ba9d change the documents, the text of that pending row and the
+ECO scripts (5e5249f, below), which give the same layouts.
 
 Changes
 ~~~~~~~
@@ -28,9 +29,9 @@ Changes
   enable (d2bcdeb, with the new wrapper ``ntd_memory_clock_gate``). The
   synthesis script keeps the SRAM gates as written (a6be25c).
 * Layout flow: each SRAM gate stands beside its macro's clock pin in
-  place of the SRAM leaf buffer (efc1e61); the strip's taps are fed
-  straight from the spines (9d04fbe); constant pins get a tie of their
-  own after placement's repair, with supply pins (a3714d7, a820bd0);
+  place of the SRAM leaf buffer (efc1e61); constant pins get a tie of
+  their own after placement's repair, with supply pins (a3714d7,
+  a820bd0);
   the top's ECO repairs hold to 10 ps and data slews to 5% under the
   limit (ca7c266, c8d8aa2).
 * Constraints: two comments rewritten in the impersonal voice
@@ -162,9 +163,14 @@ Open items
   on a net that the router detoured after the ECO's last repair
   (top-record-4). It is not in this release.
 * The ECO scripts of both levels put a cell that the repair moved back
-  in its old place but not in its old orientation. The release's
-  layouts route clean, so no cell was left across two rows there, but a
-  trial build stopped on such a short (top-route-23).
+  in its old place but not in its old orientation, and a trial build
+  stopped on the short that this made (top-route-23). The release's
+  layouts route clean, so no cell was left across two rows there.
+  Commit 5e5249f, after the release, restores the orientation too. Run
+  on the build of release-1.1-check-1, both levels' ECO gave the same
+  database with it, so the final layouts were not rebuilt
+  (orient-check-1), and a CI dry run of 5e5249f ended
+  ``ci: 13 passed, 0 failed`` in 37 minutes (ci-1.1-3).
 * Power: causes 3 to 9 of the power record were not tried; cause 3,
   gates on the strip's holding registers, is the largest left (20 to
   28 mW est.). The tiles are counted at each tile's own bench run, not

@@ -91,6 +91,8 @@ tile-record-3        876ba9d    sign-off      +15.3        0       +8.0        n
 top-record-4         876ba9d    sign-off      +16.9        0       +13.8       n/a       0      9,922       ``power.rst``
 top-route-27         876ba9d    ECO           +9.7         0       +14.2       0         0      n/a         ``power.rst``
 ci-1.1-2             876ba9d    CI            n/a          n/a     n/a         n/a       n/a    n/a         ``power.rst``
+orient-check-1       5e5249f    ECO           n/a          n/a     n/a         n/a       n/a    n/a         ``../doc/release.rst``
+ci-1.1-3             5e5249f    CI            n/a          n/a     n/a         n/a       n/a    n/a         ``../doc/release.rst``
 ===================  =========  ============  ===========  ======  ==========  ========  =====  ==========  ===========================
 
 Runs top-route-23 to 27, flat-10 to 12, tile-record-3, top-record-4 and

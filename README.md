@@ -25,7 +25,9 @@ record ([runs/power.rst](runs/power.rst), causes 1 and 2). The record
 in `runs/signoff.csv` comes from whole runs that pass (tile-record-2,
 top-record-3). The releases are described in
 [doc/release.rst](doc/release.rst). The RTL is frozen at commit 3b807b7;
-later changes are listed in `doc/plan.rst`, section RTL freeze.
+later changes are listed in `doc/plan.rst`, section RTL freeze. After
+876ba9d, main changes the documents and the ECO scripts (5e5249f), with
+which both levels' layouts come out the same (orient-check-1).
 
 One own check misses and stands in `signoff/pending`: flat skew between
 the tiles' result registers and the column bases is 138.6 ps at SS
@@ -38,7 +40,7 @@ not in the release.
 
 Each figure names its run (`runs/README.rst`). Most come from
 release-1.1-check-1, `make signoff` in a clean clone of 876ba9d, whose
-layouts equal those of tile-record-2 and top-record-3; flat, clock,
+sign-off figures equal those of tile-record-2 and top-record-3; flat, clock,
 scan and cell figures come from its own checks. The figures of release
 1.0.1 are in [doc/release.rst](doc/release.rst).
 
