@@ -96,7 +96,7 @@ OWN_CHECKS := scan_flush reset-x flat-timing clock-check crossing-check \
 	utilization-check cells-check
 OWN_NEGATIVES := scan_flush_negative reset-x-negative flat-timing-negative \
 	clock-check-negative crossing-check-negative utilization-check-negative \
-	cells-check-negative
+	cells-check-negative eco-check-negative
 OWN_CHECKS += liberty-check lef-check pin-order-check
 OWN_NEGATIVES += liberty-check-negative lef-check-negative pin-order-check-negative
 

@@ -621,15 +621,18 @@ own check is the gating check on the enable path, which is timed against
 that early clock and covered by the slack check. Counted as a capturing
 register, the gate would only add the depth of its branch to the skew.
 
-Release 1.1 misses the skew target at SS: 138.6 ps between a tile's
-result register and its column base (release-1.1-check-1), pending as
-``ntd_top_skew``. The tile's twelve clock gates are the kit's ``ICGx1``,
-and the tree builder adds levels below each weak gate and holds the
-free branches back to match, so the tile's registers arrive about 65 ps
-later behind its clock pin than with a strong gate. A trial build with
-the gates swapped for ``ICGx4`` in SLVT in the layout met the skew
-(96.3 ps, flat-12), but is not in the release (``runs/power.rst``,
-Skew, third attempt).
+Each of the tile's clock gates stands at the head of a branch, so its
+delay, and the levels that the tree builder adds below a weak driver,
+count in the insertion of every register behind it, and the builder then
+delays the tile's free branches to match. The RTL instantiates each gate
+as the kit's ``ICGx1`` in RVT. The tree stage takes a gate that feeds more
+registers than one leaf cluster of the tree (20) as ``ICGx4`` in SLVT,
+the strongest single-output gate of the kit, and keeps it untouched from
+there on. All twelve of the tile's gates feed 192 to 768 registers, so
+all twelve are swapped. A gate with 20 registers or fewer would stay as
+the RTL gives it. The swap took the tile's insertion at SS from 197.0 to
+246.5 ps (tile-record-2) to 138.0 to 181.5 ps behind its clock pin
+(tile-route-3), and the flat skew from 138.6 to 86.8 ps (flat-13).
 
 Reset
 -----

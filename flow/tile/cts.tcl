@@ -12,6 +12,41 @@ source $platform/setRC.tcl
 # tree builder's own bounds on slew and skew, which keep the tree from
 # being spent on timing.
 set_wire_rc -clock -layer M5
+
+# CLOCK GATES
+# The RTL instantiates each clock gate as the kit's smallest, ICGx1 in
+# RVT. A gate stands at the head of its branch, so its delay, and the
+# levels that the tree builder adds below a weak driver, count in the
+# insertion of every register that it feeds, and the builder then delays
+# the free branches to match. A gate that feeds more registers than one
+# leaf cluster of the tree (20 sinks, the builder's default) drives a
+# subtree and is taken as ICGx4 in SLVT: the strongest single-output gate
+# of the kit, whose clock pin is still light enough for the tree's level
+# above it. The tile's twelve gates feed 192 to 768 registers each, so all
+# twelve are swapped. Synthesis keeps the gates untouched, which is lifted
+# only for the swap and set again, so that no later repair resizes them.
+# With ICGx1 the tile's registers were clocked 197.0 to 246.5 ps after the
+# clock pin at SS (tile-record-2); with ICGx4 in SLVT 138.0 to 181.5 ps, and
+# the hold buffers fell from 2,508 to 1,435 (tile-record-3, a trial build).
+set block [ord::get_db_block]
+set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set gate_cluster 20
+set swapped 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] getName] eq [$strong_gate getName]} {
+        continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    set sinks [expr {$output eq "NULL" ? 0 : [llength [$output getITerms]] - 1}]
+    if {$sinks > $gate_cluster} {
+        $inst setDoNotTouch 0
+        $inst swapMaster $strong_gate
+        $inst setDoNotTouch 1
+        incr swapped
+    }
+    puts [format "clock gate %s: %d sinks, %s" [$inst getName] $sinks [[$inst getMaster] getName]]
+}
+puts "clock gates swapped to [$strong_gate getName]: $swapped"
 clock_tree_synthesis \
     -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx12f_ASAP7_75t_L} \

@@ -6,24 +6,38 @@ set session $::env(ECO_SESSION)
 # Each session loads a single corner, because with two the timer mixes
 # their clock latencies. The routed database is timed at FF, repaired at
 # SS (setup, slew, capacitance), at FF (hold) and at SS again for what the
-# hold cells took, and the result is timed at both corners. Repairs write
-# 5_eco_work, which the last session renames to 5_eco.
+# hold cells took. Repairs write 5_eco_work.
+#
+# VERIFICATION
+# The result is then timed at FF and at SS against the constraints' own
+# limits, without the repair margins: setup and hold in both modes, and
+# every net's slew and load, so every net that a session made or changed
+# among them. A verification that finds a violation is followed by
+# another repair at SS and at FF and a new verification, at most twice,
+# and the stage then fails with the violations named. A clean
+# verification renames 5_eco_work to 5_eco.
+set rounds 2
 set sessions {
     {check ff}
     {repair ss}
     {repair ff}
     {repair ss}
-    {check ff}
-    {check ss}
+}
+lappend sessions {verify ff} {verify ss}
+for {set round 1} {$round <= $rounds} {incr round} {
+    lappend sessions {repair ss} {repair ff} {verify ff} {verify ss}
+}
+if {$session < 1 || $session > [llength $sessions]} {
+    error "eco: no session $session"
 }
 lassign [lindex $sessions [expr {$session - 1}]] step corner
-set last [expr {$session == [llength $sessions]}]
 set work $results/5_eco_work
 set figures $reports/5_eco_figures.txt
 set report $reports/5_eco.txt
 file mkdir $reports
 if {$session == 1} {
-    file delete $work.odb $work.spef $figures $report
+    file delete $work.odb $work.spef $figures $report $reports/5_eco_verdict.txt \
+        {*}[glob -nocomplain $reports/5_eco_verify_*.txt]
 }
 set input [expr {[file exists $work.odb] ? $work : "$results/5_route"}]
 
@@ -92,9 +106,6 @@ foreach mode {func shift} {
 set repairs [lsort -unique $repairs]
 
 proc finish {} {
-    if {!$::last} {
-        return
-    }
     set results $::results
     if {[file exists $::work.odb]} {
         file rename -force $::work.odb $results/5_eco.odb
@@ -122,7 +133,7 @@ proc finish {} {
             continue
         }
         set when [expr {$session <= 2 ? "before" : "after"}]
-        if {$session == 3 || $session == 4} {
+        if {$session >= 3 && $session < $::session - 1} {
             continue
         }
         dict for {name value} $values {
@@ -139,11 +150,75 @@ proc finish {} {
     }
 }
 
+# VERDICT
+# A verification names what it finds in 5_eco_verify_CORNER.txt, with the
+# pins and paths in 5_eco_verify_CORNER_paths.txt. The one at SS reads both
+# corners' and writes 5_eco_verdict.txt: clean, or repair while rounds are
+# left.
+if {$step eq "verify"} {
+    set found {}
+    foreach mode {func shift} {
+        foreach {name label} {setup_wns setup hold_wns hold} {
+            if {[dict get $before($mode) $name] < 0} {
+                lappend found "[string toupper $corner] $mode $label [dict get $before($mode) $name] ps"
+            }
+        }
+        foreach name {slew cap} {
+            if {[dict get $before($mode) $name] > 0} {
+                lappend found "[string toupper $corner] $mode $name violations [dict get $before($mode) $name]"
+            }
+        }
+    }
+    set file [open $reports/5_eco_verify_$corner.txt w]
+    puts -nonewline $file [join $found \n]
+    close $file
+    set paths $reports/5_eco_verify_${corner}_paths.txt
+    report_check_types -max_slew -max_capacitance -violators > $paths
+    report_checks -path_delay min_max -slack_max 0 -group_path_count 20 -format end >> $paths
+    if {[llength $found]} {
+        note "  violations: [join $found {, }]"
+    } else {
+        note "  no violation"
+    }
+    if {$corner eq "ff"} {
+        exit
+    }
+    set left {}
+    foreach other {ff ss} {
+        set name $reports/5_eco_verify_$other.txt
+        if {![file exists $name]} {
+            error "eco: no verification at [string toupper $other] to read"
+        }
+        set file [open $name]
+        set text [string trim [read $file]]
+        close $file
+        if {$text ne ""} {
+            lappend left {*}[split $text \n]
+        }
+    }
+    set verdict [open $reports/5_eco_verdict.txt w]
+    if {![llength $left]} {
+        puts $verdict clean
+        close $verdict
+        finish
+        exit
+    }
+    puts $verdict repair
+    close $verdict
+    if {$session == [llength $sessions]} {
+        set file [open $paths]
+        set lines [lrange [split [read $file] \n] 0 30]
+        close $file
+        error "eco: violations left after $rounds further repairs: [join $left {; }]\n[join $lines \n]"
+    }
+    note "  a further repair follows"
+    exit
+}
+
 if {$step eq "check" || ![llength $repairs]} {
     if {$step eq "repair"} {
         note "  nothing to repair"
     }
-    finish
     exit
 }
 note "  repairs: [join $repairs {, }]"
@@ -301,4 +376,3 @@ foreach {title items} [list added $added resized $resized removed $removed moved
         note "    $title $item"
     }
 }
-finish

@@ -7,27 +7,55 @@ set session $::env(ECO_SESSION)
 # their clock latencies. The routed database is timed at FF, repaired at
 # SS (setup, slew, capacitance), at FF (hold) and twice at SS again, for
 # what the hold cells took and for nets that came out of their first
-# route over the slew limit, and the result is timed at both corners. Repairs write
-# 5_eco_work, which the last session renames to 5_eco.
+# route over the slew limit. Repairs write 5_eco_work.
+#
+# VERIFICATION
+# The result is then timed at FF and at SS against the constraints' own
+# limits, without the repair margins: setup and hold in both modes, and
+# every net's slew and load, so every net that a session made or changed
+# among them. On top-record-4 a net that the last repair made came out of
+# the router at 236.5 ps of slew with no session left to see it. A
+# verification that finds a violation is followed by another repair at SS
+# and at FF and a new verification, at most twice, and the stage then
+# fails with the violations named. A clean verification renames
+# 5_eco_work to 5_eco.
+set rounds 2
 set sessions {
     {check ff}
     {repair ss}
     {repair ff}
     {repair ss}
     {repair ss}
-    {check ff}
-    {check ss}
+}
+lappend sessions {verify ff} {verify ss}
+for {set round 1} {$round <= $rounds} {incr round} {
+    lappend sessions {repair ss} {repair ff} {verify ff} {verify ss}
+}
+if {$session < 1 || $session > [llength $sessions]} {
+    error "eco: no session $session"
 }
 lassign [lindex $sessions [expr {$session - 1}]] step corner
-set last [expr {$session == [llength $sessions]}]
 set work $results/5_eco_work
 set figures $reports/5_eco_figures.txt
 set report $reports/5_eco.txt
 file mkdir $reports
 if {$session == 1} {
-    file delete $work.odb $work.spef $figures $report
+    file delete $work.odb $work.def $work.spef ${work}_ext.spef $figures $report $reports/5_eco_verdict.txt \
+        {*}[glob -nocomplain $reports/5_eco_verify_*.txt]
 }
 set input [expr {[file exists $work.odb] ? $work : "$results/5_route"}]
+
+# PARASITICS
+# Every session times on the parasitics of the extractor that sign-off
+# runs, with the kit's rules, written from the DEF by the make include
+# after each stage that changes the wires (INPUT_ext.spef). The router's
+# own extraction read 7.8% more wire capacitance and clocked the registers
+# 8 ps earlier at FF, and sign-off then found hold and slews that the
+# repair had not seen (timer-gap-1).
+set parasitics ${input}_ext.spef
+if {![file exists $parasitics]} {
+    error "eco: no extracted parasitics $parasitics"
+}
 
 # Slack below these margins (ps) is repaired; sign-off's own bar is 0. The
 # repair aims 5 ps further, because the new wires, once routed and
@@ -73,12 +101,12 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 note "session $session: $step at [string toupper $corner] on [file tail $input].odb"
 foreach mode {shift func} {
-    read_spef $input.spef
+    read_spef $parasitics
     read_sdc constraints/ntd_top_$mode.sdc
-    if {$slew_margin > 0} {
+    if {$slew_margin > 0 && $step ne "verify"} {
         set_max_transition [expr {200.0 * (1.0 - $slew_margin / 100.0)}] -data_path [get_clocks clk]
     }
-    read_spef $input.spef
+    read_spef $parasitics
     set before($mode) [measure input $mode]
 }
 
@@ -163,17 +191,14 @@ foreach mode {func shift} {
 set repairs [lsort -unique $repairs]
 
 proc finish {} {
-    if {!$::last} {
-        return
-    }
     set results $::results
     if {[file exists $::work.odb]} {
         file rename -force $::work.odb $results/5_eco.odb
-        file rename -force $::work.spef $results/5_eco.spef
+        file rename -force ${::work}_ext.spef $results/5_eco.spef
         note "\n5_eco.odb holds the repaired database"
     } else {
         file copy -force $results/5_route.odb $results/5_eco.odb
-        file copy -force $results/5_route.spef $results/5_eco.spef
+        file copy -force $results/5_route_ext.spef $results/5_eco.spef
         # A copy keeps the date of its source, which make would take as out of date.
         file mtime $results/5_eco.odb [clock seconds]
         file mtime $results/5_eco.spef [clock seconds]
@@ -193,7 +218,7 @@ proc finish {} {
             continue
         }
         set when [expr {$session <= 2 ? "before" : "after"}]
-        if {$session >= 3 && $session <= [llength $::sessions] - 2} {
+        if {$session >= 3 && $session < $::session - 1} {
             continue
         }
         dict for {name value} $values {
@@ -210,11 +235,75 @@ proc finish {} {
     }
 }
 
+# VERDICT
+# A verification names what it finds in 5_eco_verify_CORNER.txt, with the
+# pins and paths in 5_eco_verify_CORNER_paths.txt. The one at SS reads both
+# corners' and writes 5_eco_verdict.txt: clean, or repair while rounds are
+# left.
+if {$step eq "verify"} {
+    set found {}
+    foreach mode {func shift} {
+        foreach {name label} {setup_wns setup hold_wns hold} {
+            if {[dict get $before($mode) $name] < 0} {
+                lappend found "[string toupper $corner] $mode $label [dict get $before($mode) $name] ps"
+            }
+        }
+        foreach name {slew cap} {
+            if {[dict get $before($mode) $name] > 0} {
+                lappend found "[string toupper $corner] $mode $name violations [dict get $before($mode) $name]"
+            }
+        }
+    }
+    set file [open $reports/5_eco_verify_$corner.txt w]
+    puts -nonewline $file [join $found \n]
+    close $file
+    set paths $reports/5_eco_verify_${corner}_paths.txt
+    report_check_types -max_slew -max_capacitance -violators > $paths
+    report_checks -path_delay min_max -slack_max 0 -group_path_count 20 -format end >> $paths
+    if {[llength $found]} {
+        note "  violations: [join $found {, }]"
+    } else {
+        note "  no violation"
+    }
+    if {$corner eq "ff"} {
+        exit
+    }
+    set left {}
+    foreach other {ff ss} {
+        set name $reports/5_eco_verify_$other.txt
+        if {![file exists $name]} {
+            error "eco: no verification at [string toupper $other] to read"
+        }
+        set file [open $name]
+        set text [string trim [read $file]]
+        close $file
+        if {$text ne ""} {
+            lappend left {*}[split $text \n]
+        }
+    }
+    set verdict [open $reports/5_eco_verdict.txt w]
+    if {![llength $left]} {
+        puts $verdict clean
+        close $verdict
+        finish
+        exit
+    }
+    puts $verdict repair
+    close $verdict
+    if {$session == [llength $sessions]} {
+        set file [open $paths]
+        set lines [lrange [split [read $file] \n] 0 30]
+        close $file
+        error "eco: violations left after $rounds further repairs: [join $left {; }]\n[join $lines \n]"
+    }
+    note "  a further repair follows"
+    exit
+}
+
 if {$step eq "check" || ![llength $repairs]} {
     if {$step eq "repair"} {
         note "  nothing to repair"
     }
-    finish
     exit
 }
 note "  repairs: [join $repairs {, }]"
@@ -459,9 +548,12 @@ drt::check_drc -output_file $reports/5_eco_checker.rpt
 check_antennas -report_file $reports/5_eco_antennas.rpt
 
 # SAVE
-# The database is written before extraction, which would drop the
-# router's patches.
+# The database and its DEF are written before extraction, which would
+# drop the router's patches. The router's own extraction gives this
+# report's output figures only, and the next session reads the parasitics
+# that the make include extracts from the DEF.
 write_db $work.odb
+write_def $work.def
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $work.spef
@@ -474,4 +566,3 @@ foreach {title items} [list added $added resized $resized removed $removed moved
         note "    $title $item"
     }
 }
-finish

@@ -216,3 +216,13 @@ foreach name [concat $latent $weight] {
         clear_box [expr {[$box xMin] - $keepout}] [$box yMin] [$box xMin] [$box yMax]
     }
 }
+
+# CORRIDOR OVER WEIGHT SET 1
+# Set 1 closes M1 to M4 from the strip's foot to 0.7 um under the channel,
+# so every wire between the weight store and the columns to the east runs
+# in the 8.8 um under tile c0 r0 or on M6 over the SRAM. With cells there,
+# M4 ran at up to 88% of its tracks and the router took a repaired net
+# 143 um round an 18 um box (top-record-4). The channel over set 1 gets
+# no rows and carries wires only.
+set set1 [[$block findInst $east] getBBox]
+clear_box [$set1 xMin] [$set1 yMax] [$set1 xMax] $tile_base
