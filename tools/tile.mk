@@ -103,9 +103,11 @@ $(TILE_DIR)/5_route.odb: $(TILE_STAMPS)/route
 	@cat $(TILE_DIR)/reports/5_route_summary.txt
 
 # ECO
-# Six router sessions of one corner each: timing at FF, repairs at SS, FF
-# and SS, and timing of the result at both corners. A session with
-# nothing to repair changes nothing.
+# Router sessions of one corner each: timing at FF, repairs at SS, FF and
+# SS, and a verification at FF and SS. Each verification that finds a
+# violation is followed by a repair at SS and FF and another verification,
+# until one is clean; the script stops the stage after two such rounds. A
+# session with nothing to repair changes nothing.
 TILE_ECO = $(TILE_PNR) flow/tile/eco.tcl
 
 $(TILE_STAMPS)/eco: $(TILE_DIR)/5_route.odb FORCE
@@ -116,9 +118,44 @@ $(TILE_DIR)/5_eco.odb: $(TILE_STAMPS)/eco
 	$(call tile_run,ECO_SESSION=2 $(TILE_ECO),5_eco_2)
 	$(call tile_run,ECO_SESSION=3 $(TILE_ECO),5_eco_3)
 	$(call tile_run,ECO_SESSION=4 $(TILE_ECO),5_eco_4)
-	$(call tile_run,ECO_SESSION=5 $(TILE_ECO),5_eco_5)
-	$(call tile_run,ECO_SESSION=6 $(TILE_ECO),5_eco_6)
+	@session=5; while true; do \
+	    for step in verify-or-repair second; do \
+	        echo "tile: 5_eco_$$session"; \
+	        ECO_SESSION=$$session $(TILE_ECO) > $(TILE_LOGS)/5_eco_$$session.log 2>&1 || \
+	            { tail -40 $(TILE_LOGS)/5_eco_$$session.log; exit 1; }; \
+	        session=$$((session + 1)); \
+	    done; \
+	    grep -qx clean $(TILE_DIR)/reports/5_eco_verdict.txt && break; \
+	done
 	@sed -n '/^nothing was repaired\|^5_eco.odb holds/,$$p' $(TILE_DIR)/reports/5_eco.txt
+
+# ECO VERIFICATION, NEGATIVE
+# The ECO is run on a routed tile with a setup miss that no repair may
+# touch, and must stop after its further rounds with the miss named.
+TILE_ECO_NEGATIVE = $(BUILD)/checks/negative/tile_eco
+
+.PHONY: eco-check-negative
+eco-check-negative: $(TILE_DIR)/5_route.odb
+	@rm -rf $(TILE_ECO_NEGATIVE) && mkdir -p $(TILE_ECO_NEGATIVE)/reports $(TILE_ECO_NEGATIVE)/logs
+	@PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_IN=$(TILE_DIR) LAYOUT_OUT=$(TILE_ECO_NEGATIVE) \
+	    laypnr -threads 4 -exit tools/eco_negative.tcl > $(TILE_ECO_NEGATIVE)/logs/bad_input.log 2>&1 || \
+	    { tail -20 $(TILE_ECO_NEGATIVE)/logs/bad_input.log; exit 1; }
+	@session=1; while true; do \
+	    if ! PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TILE_ECO_NEGATIVE) REPORTS_DIR=$(TILE_ECO_NEGATIVE)/reports \
+	        ECO_SESSION=$$session laypnr -threads 4 -exit flow/tile/eco.tcl \
+	        > $(TILE_ECO_NEGATIVE)/logs/5_eco_$$session.log 2>&1; then \
+	        if grep -q "violations left after" $(TILE_ECO_NEGATIVE)/logs/5_eco_$$session.log; then \
+	            echo "eco verification: the bad tile stopped at session $$session, as it must:"; \
+	            grep -A6 "violations left after" $(TILE_ECO_NEGATIVE)/logs/5_eco_$$session.log | head -8; exit 0; \
+	        fi; \
+	        echo "eco verification: session $$session failed for another reason"; \
+	        tail -20 $(TILE_ECO_NEGATIVE)/logs/5_eco_$$session.log; exit 1; \
+	    fi; \
+	    if [ -f $(TILE_ECO_NEGATIVE)/reports/5_eco_verdict.txt ] && grep -qx clean $(TILE_ECO_NEGATIVE)/reports/5_eco_verdict.txt; then \
+	        echo "eco verification: the bad tile passed"; exit 1; \
+	    fi; \
+	    session=$$((session + 1)); \
+	done
 
 # FINAL
 # The final database is timed in each mode, one session a mode.

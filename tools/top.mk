@@ -22,6 +22,9 @@ TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_
 TOP_SYNTH = $(TOP_ENV) gatesyn tools/synth_top.tcl $(TOP_DIR)
 TOP_PNR = $(TOP_ENV) laypnr -threads 4 -exit
 TOP_PICTURE = $(TOP_ENV) QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_init -exit
+# Parasitics after routing come from OpenROAD's extractor, which sign-off
+# runs; the router's own read 7.8% more wire capacitance (timer-gap-1).
+TOP_EXTRACT = $(TOP_ENV) openroad -threads 4 -no_init -exit flow/top/extract.tcl
 
 # Runs a command into a log, and shows the log's end when it fails.
 define top_run
@@ -104,38 +107,57 @@ $(TOP_DIR)/5_route.odb: $(TOP_STAMPS)/route
 	@cat $(TOP_REPORTS)/5_route_summary.txt
 
 # ECO
-# Seven router sessions of one corner each: timing at FF, repairs at SS,
-# FF, SS and SS, and timing of the result at both corners. A session with
-# nothing to repair changes nothing. The repairs keep hold 10 ps above 0
-# and data slews 5% under their limit: on top-route-20 the router's timer
-# read hold +1.6 ps and no slew miss, where sign-off read hold -5.7 ps at
-# an input port and one slew of 203.3 ps against 200 (top-signoff-4).
-TOP_ECO_MARGINS = ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=5
+# Router sessions of one corner each: timing at FF, repairs at SS, FF, SS
+# and SS, and a verification at FF and SS. Each verification that finds a
+# violation is followed by a repair at SS and FF and another verification,
+# until one is clean; the script stops the stage after two such rounds. A
+# session with nothing to repair changes nothing. Each session times on
+# the extracted parasitics of its input, and one that changes the wires
+# leaves a DEF, which is extracted before the next. The repairs keep hold
+# 3 ps above 0 and data slews 1% under their limit, the largest gaps that
+# remained between the flow's timer on these parasitics and sign-off
+# (timer-gap-1); with the router's own extraction they had needed 10 ps
+# and 5% (top-signoff-4).
+TOP_ECO_MARGINS = ECO_HOLD_MARGIN=3 ECO_SLEW_MARGIN=1
 TOP_ECO = $(TOP_ECO_MARGINS) $(TOP_PNR) flow/top/eco.tcl
 
-$(TOP_STAMPS)/eco: $(TOP_DIR)/5_route.odb FORCE
+$(TOP_STAMPS)/route_ext: $(TOP_DIR)/5_route.odb FORCE
+	@scripts/content_stamp $@ $(TOP_DIR)/5_route.def flow/top/extract.tcl $(TOP_TILE_VIEWS)/ntd_tile.lef
+
+$(TOP_DIR)/5_route_ext.spef: $(TOP_STAMPS)/route_ext
+	$(call top_run,LAYOUT_DEF=$(TOP_DIR)/5_route.def LAYOUT_SPEF=$@ $(TOP_EXTRACT),5_route_ext)
+
+$(TOP_STAMPS)/eco: $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route_ext.spef FORCE
 	@mkdir -p $(TOP_STAMPS) && echo '$(TOP_ECO_MARGINS)' > $(TOP_STAMPS)/eco_args
-	@scripts/content_stamp $@ $< $(TOP_DIR)/5_route.spef $(TOP_SDC) $(TOP_SETTINGS) flow/top/eco.tcl \
-	    $(TOP_TILE_VIEWS)/ntd_tile_ss.lib $(TOP_TILE_VIEWS)/ntd_tile_ff.lib $(TOP_STAMPS)/eco_args
+	@scripts/content_stamp $@ $< $(TOP_DIR)/5_route_ext.spef $(TOP_SDC) $(TOP_SETTINGS) flow/top/eco.tcl \
+	    flow/top/extract.tcl $(TOP_TILE_VIEWS)/ntd_tile_ss.lib $(TOP_TILE_VIEWS)/ntd_tile_ff.lib $(TOP_STAMPS)/eco_args
 
 $(TOP_DIR)/5_eco.odb: $(TOP_STAMPS)/eco
-	$(call top_run,ECO_SESSION=1 $(TOP_ECO),5_eco_1)
-	$(call top_run,ECO_SESSION=2 $(TOP_ECO),5_eco_2)
-	$(call top_run,ECO_SESSION=3 $(TOP_ECO),5_eco_3)
-	$(call top_run,ECO_SESSION=4 $(TOP_ECO),5_eco_4)
-	$(call top_run,ECO_SESSION=5 $(TOP_ECO),5_eco_5)
-	$(call top_run,ECO_SESSION=6 $(TOP_ECO),5_eco_6)
-	$(call top_run,ECO_SESSION=7 $(TOP_ECO),5_eco_7)
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
+	@session=1; while true; do \
+	    echo "top: 5_eco_$$session"; \
+	    ECO_SESSION=$$session $(TOP_ECO) > $(TOP_LOGS)/5_eco_$$session.log 2>&1 || \
+	        { tail -40 $(TOP_LOGS)/5_eco_$$session.log; exit 1; }; \
+	    if [ -f $(TOP_DIR)/5_eco_work.def ]; then \
+	        LAYOUT_DEF=$(TOP_DIR)/5_eco_work.def LAYOUT_SPEF=$(TOP_DIR)/5_eco_work_ext.spef $(TOP_EXTRACT) \
+	            > $(TOP_LOGS)/5_eco_$${session}_ext.log 2>&1 || { tail -20 $(TOP_LOGS)/5_eco_$${session}_ext.log; exit 1; }; \
+	        rm $(TOP_DIR)/5_eco_work.def; \
+	    fi; \
+	    if [ -f $(TOP_REPORTS)/5_eco_verdict.txt ] && grep -qx clean $(TOP_REPORTS)/5_eco_verdict.txt; then break; fi; \
+	    session=$$((session + 1)); \
+	done
 	@sed -n '/^nothing was repaired\|^5_eco.odb holds/,$$p' $(TOP_REPORTS)/5_eco.txt
 
 # FINAL
 # The final database is timed in each mode, one session a mode. The GDS
 # takes the routed tile's layout.
 $(TOP_STAMPS)/final: $(TOP_DIR)/5_eco.odb FORCE
-	@scripts/content_stamp $@ $< $(TOP_SDC) $(TOP_SETTINGS) flow/top/final.tcl flow/top/final_timing.tcl
+	@scripts/content_stamp $@ $< $(TOP_SDC) $(TOP_SETTINGS) flow/top/final.tcl flow/top/final_timing.tcl \
+	    flow/top/extract.tcl
 
 $(TOP_DIR)/6_final.odb: $(TOP_STAMPS)/final
 	$(call top_run,$(TOP_PNR) flow/top/final.tcl,6_final)
+	$(call top_run,LAYOUT_DEF=$(TOP_DIR)/6_final.def LAYOUT_SPEF=$(TOP_DIR)/6_final.spef $(TOP_EXTRACT),6_final_ext)
 	$(call top_run,MODE=func $(TOP_PNR) flow/top/final_timing.tcl,6_final_func)
 	$(call top_run,MODE=shift $(TOP_PNR) flow/top/final_timing.tcl,6_final_shift)
 	@cat $(TOP_REPORTS)/6_final_func_summary.txt
