@@ -1,16 +1,16 @@
 name,figure,value
-ntd_tile,cell_area_um2,3438.53
+ntd_tile,cell_area_um2,3339.3
 ntd_tile,core_area_um2,4829.48
 ntd_tile,die_area_um2,4936.2
 ntd_tile,excepted_endpoints,0
 ntd_tile,exceptions,1
-ntd_tile,hold_slack_ns,0.007452
+ntd_tile,hold_slack_ns,0.007961
 ntd_tile,period_ns,0.709
-ntd_tile,power_mw,12.7507
-ntd_tile,setup_slack_ns,0.01259
+ntd_tile,power_mw,11.8927
+ntd_tile,setup_slack_ns,0.015263
 ntd_tile,synth_cells,16982
 ntd_tile,timed_endpoints,18554
-ntd_tile,wire_length_um,115199
+ntd_tile,wire_length_um,111891
 ntd_top,bench_latency_cycles,120
 ntd_top,bench_texel_interval_cycles,8
 ntd_top,cell_area_um2,9996.56
