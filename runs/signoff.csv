@@ -13,16 +13,16 @@ ntd_tile,timed_endpoints,18554
 ntd_tile,wire_length_um,111891
 ntd_top,bench_latency_cycles,120
 ntd_top,bench_texel_interval_cycles,8
-ntd_top,cell_area_um2,9996.56
+ntd_top,cell_area_um2,9779.61
 ntd_top,core_area_um2,117340
 ntd_top,die_area_um2,120868
 ntd_top,excepted_endpoints,52
 ntd_top,exceptions,4
-ntd_top,hold_slack_ns,0.015846
+ntd_top,hold_slack_ns,0.008447
 ntd_top,max_delays_ns,0.709
 ntd_top,period_ns,0.709
-ntd_top,power_mw,218.57
-ntd_top,setup_slack_ns,0.023717
-ntd_top,synth_cells,46129
+ntd_top,power_mw,207.783
+ntd_top,setup_slack_ns,0.008797
+ntd_top,synth_cells,46320
 ntd_top,timed_endpoints,75524
-ntd_top,wire_length_um,754336
+ntd_top,wire_length_um,752737
