@@ -52,7 +52,11 @@ of the top's view, so its ``scan_in`` setup arcs are stricter than the
 block's constraints.
 
 The kit's extraction rules hold a single model, so the three SPEF files
-of a level are one extraction. The SDC files are the block's own
+of a level are one extraction. The top's SPEF comes from OpenROAD's
+extractor with those rules, as sign-off's does. The tile's comes from the
+router's own extraction, which on the top read 7.8% more wire
+capacitance than OpenROAD's (timer-gap-1). The tile's sign-off extracts
+its layout afresh and passes. The SDC files are the block's own
 constraints as the final timing reads them, with each port delay bound to
 the register whose clock arrival it counts from, so they need no helper
 script. The tile pin order lists every signal pin with its edge, layer
@@ -134,15 +138,14 @@ Clock
 ``clk`` is the only clock, at 709 ps in function and up to 100 MHz in
 scan shift. The block has no generated clock and drives no clock out.
 Insertion delay from the ``clk`` pin to the block's registers, counted
-flat through the tiles, is 325.4 to 481.3 ps at SS, 249.9 to 367.4 ps at
-TT and 207.0 to 305.8 ps at FF (limit 640 ps). Skew between register and
-SRAM clock pins that share a path is 138.6 ps at SS, 108.2 ps at TT and
-90.5 ps at FF, between a tile's result register and its column base;
-the limit of 120 ps is missed at SS and the item is pending (release
-note, Open items). Flat setup and hold are met at every corner with that
-skew. Clock slew is at most 87.0 ps at SS against the constraints'
-100 ps. These are the project's flat clock check on the release 1.1
-layouts (release-1.1-check-1).
+flat through the tiles, is 319.9 to 422.4 ps at SS, 246.2 to 320.4 ps at
+TT and 204.4 to 264.3 ps at FF (limit 640 ps). Skew between register and
+SRAM clock pins that share a path is 86.8 ps at SS, 67.8 ps at TT and
+56.8 ps at FF (limit 120 ps), and the spread of late arrivals over the
+same pins 49.7, 35.8 and 29.1 ps. The timer's own skew, which also counts
+the clock gates' pins as registers, is 122.9 ps at SS. Clock slew is at
+most 77.5 ps at SS against the constraints' 100 ps. These are the
+project's flat clock check on the release 1.2 layouts (flat-13).
 
 The port budgets below count from the mean clock arrival at the block's
 registers. The shader core's tree should therefore drive the ``clk`` pin

@@ -478,6 +478,11 @@ Layout
   across the traffic between the collector and the east half. They now
   sit at the west end of the strip, and the row trunk runs east to the
   column bases.
+* Set 1 closes M1 to M4 up to 0.7 um under the channel below tile c0 r0,
+  so every M2 and M4 wire that passes it runs in that 8.8 um. The rows
+  over set 1 are cut, and the channel there carries wires only. With
+  cells there, the router took a repaired net 143 um round an 18 um box
+  (``runs/corridor.rst``).
 * The latent SRAMs sit in the east half under the short columns, in pairs
   with their pin edges facing the logic between them. The intake, sampler
   and features sit there too, close to the request and fill wires.

@@ -93,6 +93,18 @@ top-route-27         876ba9d    ECO           +9.7         0       +14.2       0
 ci-1.1-2             876ba9d    CI            n/a          n/a     n/a         n/a       n/a    n/a         ``power.rst``
 orient-check-1       5e5249f    ECO           n/a          n/a     n/a         n/a       n/a    n/a         ``../doc/release.rst``
 ci-1.1-3             5e5249f    CI            n/a          n/a     n/a         n/a       n/a    n/a         ``../doc/release.rst``
+timer-gap-1          876ba9d    timing        n/a          n/a     n/a         n/a       n/a    n/a         ``timer_gaps.rst``
+tile-route-3         0aebcc0    final         +10.4        0       +8.1        0         0      3,339       ``../doc/plan.rst``
+top-route-28         0aebcc0    final         +11.4        0       +10.5       0         0      9,753       ``corridor.rst``
+flat-13              0aebcc0    flat          +9.5         0       +9.3        n/a       n/a    n/a         ``../doc/plan.rst``
+eco-negative-1       0aebcc0    ECO           n/a          n/a     n/a         n/a       n/a    n/a         ``timer_gaps.rst``
+tile-record-4        0aebcc0    record        +15.3        0       +8.0        n/a       0      3,339       ``../doc/release.rst``
+top-record-5         0aebcc0    record        +6.7         0       +8.4        n/a       n/a    n/a         ``timer_gaps.rst``
+timer-gap-2          0aebcc0    timing        n/a          n/a     n/a         n/a       n/a    n/a         ``timer_gaps.rst``
+top-route-29         15f3fb8    final         +6.2         0       +8.5        0         0      9,767       ``corridor.rst``
+flat-14              15f3fb8    flat          +8.3         0       +8.5        n/a       n/a    n/a         ``../doc/release.rst``
+corridor-1           15f3fb8    layout        n/a          n/a     n/a         n/a       n/a    n/a         ``corridor.rst``
+tile-record-5        15f3fb8    record        +15.3        0       +8.0        n/a       0      3,339       ``../doc/release.rst``
 ===================  =========  ============  ===========  ======  ==========  ========  =====  ==========  ===========================
 
 Runs top-route-23 to 27, flat-10 to 12, tile-record-3, top-record-4 and
@@ -100,6 +112,17 @@ ci-1.1-2 are trial builds of 876ba9d with the changes that ``power.rst``
 names for each (section Skew, third attempt); those changes are not on
 main, and the records that tile-record-3 and top-record-4 wrote stayed in
 the trial checkout, not in ``signoff.csv``.
+
+Runs tile-route-3 to tile-record-5 belong to release 1.2. top-record-5
+was stopped after its timing, electrical and parasitics checks had
+passed, once timer-gap-2 had found that the flow's extraction lacked the
+via resistances; its layout, top-route-28, was rebuilt as top-route-29.
+tile-record-4 passed, but its record in ``signoff.csv`` was lost in the
+checkout before it was committed, and tile-record-5 wrote it again from
+the same tile with the same figures. eco-negative-1 is the own check
+``eco-check-negative``: the tile's ECO on a tile with a setup miss that
+no repair may touch, which stopped after its two further rounds and
+named the endpoint (-1.8 ps).
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each
 level, which sign-off's ``record`` check compares against.
