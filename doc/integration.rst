@@ -138,14 +138,14 @@ Clock
 ``clk`` is the only clock, at 709 ps in function and up to 100 MHz in
 scan shift. The block has no generated clock and drives no clock out.
 Insertion delay from the ``clk`` pin to the block's registers, counted
-flat through the tiles, is 319.9 to 422.4 ps at SS, 246.2 to 320.4 ps at
-TT and 204.4 to 264.3 ps at FF (limit 640 ps). Skew between register and
-SRAM clock pins that share a path is 86.8 ps at SS, 67.8 ps at TT and
-56.8 ps at FF (limit 120 ps), and the spread of late arrivals over the
-same pins 49.7, 35.8 and 29.1 ps. The timer's own skew, which also counts
+flat through the tiles, is 331.2 to 436.5 ps at SS, 257.7 to 335.3 ps at
+TT and 216.7 to 279.7 ps at FF (limit 640 ps). Skew between register and
+SRAM clock pins that share a path is 89.4 ps at SS, 70.1 ps at TT and
+59.7 ps at FF (limit 120 ps), and the spread of late arrivals over the
+same pins 50.5, 36.1 and 29.3 ps. The timer's own skew, which also counts
 the clock gates' pins as registers, is 122.9 ps at SS. Clock slew is at
-most 77.5 ps at SS against the constraints' 100 ps. These are the
-project's flat clock check on the release 1.2 layouts (flat-13).
+most 84.6 ps at SS against the constraints' 100 ps. These are the
+project's flat clock check on the release 1.2 layouts (flat-14).
 
 The port budgets below count from the mean clock arrival at the block's
 registers. The shader core's tree should therefore drive the ``clk`` pin

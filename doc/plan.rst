@@ -637,7 +637,7 @@ there on. All twelve of the tile's gates feed 192 to 768 registers, so
 all twelve are swapped. A gate with 20 registers or fewer would stay as
 the RTL gives it. The swap took the tile's insertion at SS from 197.0 to
 246.5 ps (tile-record-2) to 138.0 to 181.5 ps behind its clock pin
-(tile-route-3), and the flat skew from 138.6 to 86.8 ps (flat-13).
+(tile-route-3), and the flat skew from 138.6 to 89.4 ps (flat-14).
 
 Reset
 -----
