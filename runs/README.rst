@@ -93,7 +93,7 @@ top-route-27         876ba9d    ECO           +9.7         0       +14.2       0
 ci-1.1-2             876ba9d    CI            n/a          n/a     n/a         n/a       n/a    n/a         ``power.rst``
 orient-check-1       5e5249f    ECO           n/a          n/a     n/a         n/a       n/a    n/a         ``../doc/release.rst``
 ci-1.1-3             5e5249f    CI            n/a          n/a     n/a         n/a       n/a    n/a         ``../doc/release.rst``
-timer-gap-1          876ba9d    timing        n/a          n/a     n/a         n/a       n/a    n/a         ``timer_gaps.rst``
+timer-gap-1          834157b    timing        n/a          n/a     n/a         n/a       n/a    n/a         ``timer_gaps.rst``
 tile-route-3         0aebcc0    final         +10.4        0       +8.1        0         0      3,339       ``../doc/plan.rst``
 top-route-28         0aebcc0    final         +11.4        0       +10.5       0         0      9,753       ``corridor.rst``
 flat-13              0aebcc0    flat          +9.5         0       +9.3        n/a       n/a    n/a         ``../doc/plan.rst``

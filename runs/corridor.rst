@@ -21,7 +21,7 @@ The floorplan cuts the rows over set 1, from the SRAM's top edge to the
 tile's lower edge and across the SRAM's width (``flow/top/macros.tcl``,
 Corridor over weight set 1). No cell can stand there, so the channel
 carries wires only, and pin access no longer takes its M2 and M3 tracks.
-The cells that stood there (808 in release 1.1, 111 um2) went to the
+The cells that stood there (808 in release 1.0.1, 111 um2) went to the
 channel over the weight gap and east of set 1. The placed top's setup at
 SS went from +54.5 ps (trial) to +74.5 ps, with 669 fewer cells after
 placement's repair.
@@ -35,16 +35,16 @@ wires that cross each cut across the corridor, every 0.5 um, against the
 tracks that the cut crosses), the cells that stand in it and the nets
 with wires in it, and lists each net with wires in the box whose routed
 length is over twice the half perimeter of its pins and 5 um more. The
-three layouts are release 1.1 (release-1.1-check-1's build, commit
-876ba9d), the trial's last layout (top-route-27) and the new top
-(top-route-29, commit 15f3fb8). The pictures were drawn by
+three layouts are release 1.0.1 (the build of release-1.0.1-check,
+commit 834157b, whose floorplan release 1.1 kept), the trial's last
+layout (top-route-27) and the new top (top-route-29, commit 15f3fb8). The pictures were drawn by
 ``flow/top/picture_corridor.tcl`` over x = 30 to 112 um and y = 36 to
 62 um.
 
 Over set 1, x = 53.30 to 86.55 um, y = 46.80 to 55.62 um:
 
 =============================  ===========  ===========  ============
-Figure                         Release 1.1  Trial        top-route-29
+Figure                         1.0.1        Trial        top-route-29
 =============================  ===========  ===========  ============
 M2 tracks used, worst cut      171 of 228   164 of 228   214 of 228
 M4 tracks used, worst cut      158 of 184   162 of 184   167 of 184
@@ -69,17 +69,17 @@ Other channels between the strip and row r0
 ================================  ===========  ======  ======  =======  =======  =============
 Channel (x in um)                 Layout       M2      M4      Cells    Util.    Nets over 2x
 ================================  ===========  ======  ======  =======  =======  =============
-Over weight set 0 (0 to 33.3)     Release 1.1  44.7%   82.6%   835      55.2%    8
+Over weight set 0 (0 to 33.3)     1.0.1        44.7%   82.6%   835      55.2%    8
                                   29           46.1%   79.9%   866      52.3%    0
-Over the weight gap (33.3-53.3)   Release 1.1  59.2%   84.8%   589      53.4%    34
+Over the weight gap (33.3-53.3)   1.0.1        59.2%   84.8%   589      53.4%    34
                                   29           71.9%   92.4%   741      64.1%    5
-East of set 1 to c1 (86.5-107.4)  Release 1.1  77.6%   90.2%   583      44.5%    45
+East of set 1 to c1 (86.5-107.4)  1.0.1        77.6%   90.2%   583      44.5%    45
                                   29           78.5%   87.0%   523      43.2%    4
-Under c1 r0 (107.4-206.7)         Release 1.1  71.5%   88.0%   1,951    34.8%    24
+Under c1 r0 (107.4-206.7)         1.0.1        71.5%   88.0%   1,951    34.8%    24
                                   29           68.9%   85.9%   1,737    32.5%    6
-Under c2 r0 (214.8-314.1)         Release 1.1  82.9%   93.5%   2,066    34.9%    80
+Under c2 r0 (214.8-314.1)         1.0.1        82.9%   93.5%   2,066    34.9%    80
                                   29           82.5%   95.1%   1,760    30.8%    42
-Under c3 r0 (322.1-421.5)         Release 1.1  81.1%   92.4%   2,582    46.1%    25
+Under c3 r0 (322.1-421.5)         1.0.1        81.1%   92.4%   2,582    46.1%    25
                                   29           81.1%   91.3%   2,393    43.4%    18
 ================================  ===========  ======  ======  =======  =======  =============
 
