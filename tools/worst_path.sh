@@ -4,7 +4,8 @@
 # repository. LEVEL is tile, top or flat. The tile and top sessions read
 # the layout that the level's sign-off exported, with its parasitics and
 # its copies of the sequential libraries (SIGNOFF_DIR); PATHS_LAYOUT,
-# PATHS_SPEF and PATHS_LIBERTY put others in their place.
+# PATHS_SPEF and PATHS_LIBERTY put others in their place. PATHS_FROM
+# names the ports or pins that the endpoint paths must start from.
 #
 # The tile and top sessions run in OpenROAD, the sign-off's own timer,
 # since laypnr read the tile's worst setup 0.02 ps and its worst hold
@@ -52,5 +53,6 @@ env PLATFORM_DIR=/opt/orfs/flow/platforms/asap7 TILE_ABSTRACT_DIR=$build/ntd_til
     TILE_NETLIST=$build/ntd_tile/6_final.v TILE_SPEF=$build/ntd_tile/6_final.spef \
     PATHS_LEVEL=$level PATHS_MODE=$mode PATHS_CORNER=$corner PATHS_OUT=$out \
     PATHS_LAYOUT=$layout PATHS_SPEF=$spef PATHS_LIBERTY=$liberty PATHS_ENDPOINTS="$*" \
+    PATHS_FROM="${PATHS_FROM:-}" \
     $timer > $out/session.log 2>&1
 echo $out

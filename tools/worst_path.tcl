@@ -6,6 +6,7 @@ set mode $::env(PATHS_MODE)
 set corner $::env(PATHS_CORNER)
 set out $::env(PATHS_OUT)
 set endpoints [expr {[info exists ::env(PATHS_ENDPOINTS)] ? $::env(PATHS_ENDPOINTS) : ""}]
+set from [expr {[info exists ::env(PATHS_FROM)] ? $::env(PATHS_FROM) : ""}]
 if {$level ni {tile top flat}} {
     error "worst_path: unknown level $level"
 }
@@ -112,7 +113,9 @@ foreach {check delay} {setup max hold min} {
 
 # PATHS
 # The worst path of each check, with every input pin, in text and JSON, and
-# the same for each endpoint named in PATHS_ENDPOINTS.
+# the same for each endpoint named in PATHS_ENDPOINTS. Ports or pins named
+# in PATHS_FROM narrow the endpoint paths to those that start there, and
+# the worst path from them is written as well.
 proc write_path {name delay selection} {
     set text [file join $::out $name.txt]
     set json [file join $::out $name.json]
@@ -120,6 +123,15 @@ proc write_path {name delay selection} {
         -sort_by_slack -format full_clock_expanded -fields {input_pins slew cap fanout} -digits 4 > $text
     report_checks -path_delay $delay {*}$selection -group_path_count 1 -endpoint_path_count 1 \
         -sort_by_slack -format json -digits 4 > $json
+}
+
+set start {}
+if {$from ne ""} {
+    set start_objects [concat [get_ports -quiet $from] [get_pins -quiet $from]]
+    if {![llength $start_objects]} {
+        error "worst_path: no port or pin $from"
+    }
+    set start [list -from $start_objects]
 }
 
 foreach {check delay} {setup max hold min} {
@@ -131,10 +143,14 @@ foreach {check delay} {setup max hold min} {
         set scan_pins [get_pins -hierarchical -quiet -filter "name == SI"]
         write_path ${check}_scan_path $delay [list -to $scan_pins]
     }
+    if {[llength $start]} {
+        write_path ${check}_from $delay $start
+        note "${check}_from $from"
+    }
     set index 0
     foreach endpoint $endpoints {
         incr index
-        write_path ${check}_endpoint_$index $delay [list -to [get_pins $endpoint]]
+        write_path ${check}_endpoint_$index $delay [list {*}$start -to [get_pins $endpoint]]
         note "${check}_endpoint_$index $endpoint"
     }
 }
