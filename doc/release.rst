@@ -6,6 +6,221 @@ command in a clean clone with an empty build folder, gives
 ``SIGNOFF PASS`` at both levels and the project's own checks pass. Only
 the branch main is kept, so a release is named by its commit.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 62aa989 of main. It brings the flat skew at the
+registers back within 120 ps at every corner, 89.4 ps at SS against
+138.6 ps in release 1.1, at the same clock, outline, RTL function and
+locked testbench, and the workload power falls to 207.78 mW at the top
+and 11.893 mW in a tile. The rows ``ntd_top_skew`` and
+``ntd_top_flow_hold`` have left ``signoff/pending``, which is empty. The
+commits after 62aa989 change the documents, the records and the scripts
+of the worst-path record, none of which the build reads.
+
+Changes
+~~~~~~~
+
+* Tile clock gates (0590b97). The tree stage takes each gate that feeds
+  more than 20 registers, one leaf cluster of the tree, as ``ICGx4`` in
+  SLVT in place of the RTL's ``ICGx1`` in RVT, and keeps it untouched
+  from there on (plan, Clocking). All twelve gates feed 192 to 768
+  registers. The equivalence proof, scan and the gate-level simulation
+  see the swapped cells, and both levels' sign-off passed on them.
+* Floorplan (0590b97). The rows over weight SRAM set 1, under tile c0 r0,
+  are cut, so that channel carries wires only (``runs/corridor.rst``).
+* ECO (0590b97, 0aebcc0). Both levels' ECO ends in a verification at FF
+  and SS against the constraints' own limits, setup and hold in both
+  modes and every net's slew and load. A violation is repaired in at
+  most two more rounds, and the stage then stops with the violations
+  named. The own check ``eco-check-negative`` runs the tile's ECO on a
+  tile with a setup miss that no repair may touch, which must stop.
+* Parasitics (0aebcc0, 15f3fb8). The top's ECO and final timing read
+  OpenROAD's extraction of the DEF with the via resistances of the
+  platform, whose SPEF equals sign-off's net for net. The router's own
+  extraction had clocked the registers 8 ps early at FF
+  (``runs/timer_gaps.rst``). The ECO margins came down from 10 ps and 5%
+  to 3 ps and 1%.
+* Records: the corridor (``runs/corridor.rst``), the timer gaps
+  (``runs/timer_gaps.rst``) and the worst paths
+  (``runs/worst_paths.rst``), renewed from this release's runs.
+
+The tile's clock tree
+~~~~~~~~~~~~~~~~~~~~~
+
+=============================  ======================  ======================
+Figure                         Release 1.1             Release 1.2
+=============================  ======================  ======================
+Clock gate cell                ``ICGx1``, RVT          ``ICGx4``, SLVT
+Insertion at SS, flow report   197.0 to 246.5 ps       138.0 to 181.5 ps
+Tree depth (path, buffers)     5 to 8                  4 to 5
+Tree buffers                   174                     122
+Hold buffers                   2,508 (5.95% of area)   1,435 (3.31% of area)
+Tile power at TT               12.751 mW               11.893 mW
+Run                            tile-record-2           tile-route-3,
+                                                       tile-record-5
+=============================  ======================  ======================
+
+The tree buffers are the ``BUFx12f`` and ``BUFx16f`` cells of each final
+layout, and the depth is the tree builder's own report.
+
+Clock figures, flat
+~~~~~~~~~~~~~~~~~~~
+
+The project's clock check on the final layouts, in both modes, which
+gave the same figures (release 1.1: release-1.1-check-1; release 1.2:
+flat-14 and release-1.2-check-1):
+
+===================================  =====================  =====================
+Count (limit)                        Release 1.1            Release 1.2
+===================================  =====================  =====================
+Skew, pairs, SS (120 ps)             138.56 ps (larger)     86.49 ps (setup),
+                                                            89.35 ps (hold)
+Skew, pairs, TT and FF (120 ps)      108.18, 90.48 ps       70.09, 59.74 ps
+Late spread, SS, TT, FF (120 ps)     101.18 ps at SS        50.46, 36.06, 29.32 ps
+Early spread, SS, TT, FF (120 ps)    n/a                    45.23, 31.78, 24.38 ps
+Insertion, SS and FF (640 ps)        481.3, 305.8 ps        436.5, 279.7 ps
+Clock slew, SS (100 ps)              87.0 ps                84.6 ps
+Tile clock pins, SS (20 ps)          12.0 ps                12.8 ps
+===================================  =====================  =====================
+
+The timer's own skew report, which also counts the clock gates' pins as
+registers and which the check does not judge (plan, Clocking), reads
+122.9 ps at SS.
+
+Power before and after
+~~~~~~~~~~~~~~~~~~~~~~
+
+At TT on the locked bench's workload, in mW, from each level's whole
+sign-off, split by kind of cell:
+
+=====================================  ===============  ===============
+Part                                   Release 1.1      Release 1.2
+=====================================  ===============  ===============
+Tile (tile-record-2, tile-record-5)    12.751           11.893
+  registers with their clock pins      5.957            5.914
+  clock tree buffers                   2.642            2.018
+  clock gates                          0.028            0.053
+  combinational logic                  2.608            2.565
+  repair, port and hold buffers        1.515            1.343
+Top (top-record-3, top-record-6)       218.571          207.783
+  twelve tiles                         153.008          142.712
+  SRAMs, Liberty                       4.937            4.952
+  SRAMs, stated                        17.000           17.000
+  strip registers with clock pins      26.118           26.093
+  strip clock tree and SRAM gates      10.576           10.502
+  strip logic, repair, port and hold   6.932            6.524
+=====================================  ===============  ===============
+
+The top's hold buffers fell from 4,693 to 2,664 (3.61% to 2.17% of cell
+area) with the lower ECO margin.
+
+Sign-off
+~~~~~~~~
+
+Run release-1.2-check-1 was ``make signoff`` in a clean clone of
+62aa989, next to the locked limits, with an empty build folder and an
+empty ``HOME``, on 15 cores. It built both levels from RTL to GDS and
+their views, signed off the tile and then the top under the release
+bars, and ran the own checks. It took 83 minutes and ended with exit
+status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS ntd_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS ntd_top: 31 passed; not applicable: frozen, antenna, faults
+   own checks: all passed
+
+The lock, rebuilt (tile 5 of 5, top 4 of 4) and record (tile 14 of 14,
+top 17 of 17) checks passed, and the own clock check passed with an
+empty pending list.
+
+============================  ===============================  ==================================
+Figure                        Release 1.2                      Release 1.1
+============================  ===============================  ==================================
+Setup at SS                   tile +15.3 ps, top +8.8 ps       tile +12.6 ps, top +23.7 ps
+Hold at FF                    tile +8.0 ps, top +8.4 ps        tile +7.5 ps, top +15.8 ps
+Power, workload at TT         tile 11.893 mW, top 207.78 mW    tile 12.751 mW, top 218.57 mW
+Static drop                   tile 0.40% (VSS), top 1.27%      tile 0.43%, top 1.23%
+                              (VDD, 8.9 mV)
+Texel interval, latency       8 cycles, 120 cycles             same
+Flat setup at SS, hold at FF  +8.31 ps, +8.46 ps               +6.84 ps, +8.16 ps
+Flat hops, setup and hold     +265.14 ps, +63.84 ps            +239.17 ps, +64.80 ps
+Straight crossings            4,776 of 4,776                   same
+Scan                          16 of 16 chains flushed,         same
+                              4,179 to 4,180 flip-flops
+Utilization, placed           tile 66.2%, strip 64.6%          tile 66.2%, strip 62.9%
+SLVT share                    tile 2.4%, top 6.5%              tile 4.0%, top 5.9%
+Hold buffers, cell area       tile 3.31%, top 2.17%            tile 5.95%, top 3.61%
+DRC, judged markers           0 (tile 36 of 50 windows,        same
+                              top 250 of 1,247)
+============================  ===============================  ==================================
+
+The record runs were tile-record-5 and top-record-6 on the layouts of
+15f3fb8; the flat and own-check figures come from flat-14 and the own
+checks on the same layouts, and release-1.2-check-1 gave the same. The strip's
+placed utilization stands near the top of its band (55% to 65%), since
+the rows over set 1 are cut.
+
+Views
+~~~~~
+
+The committed views (``views/``) are those of 15f3fb8, and the rebuilt
+check held them to the clean clone's build. The sha256 sums of that
+build's views:
+
+===========================  ================================================================
+View                         sha256
+===========================  ================================================================
+``ntd_tile.gds``             a2fb0b08f7688cec1f4a5afe41f6df75ed4d7b17f268e741f7e85902d4cf3a06
+``ntd_tile.v``               c7f1d1c15f2de3805bcf79bcba7c406284f81bcd47d4d07198483056f3b54be4
+``ntd_tile_*.spef``          be18d4c1e11e18f0ff76942e2b701ef2fff9b416fe86d37856659a2ddaa3ebc3
+``ntd_top.gds``              d6dd5adbea5d0a6ff93ca0462f4bfcf5035f0d740f75aec79b17001874250e94
+``ntd_top.v``                8e2121748f6206689a35c3e4ea4e6455f4b8fcb65c1a48df6be988b384a3da94
+``ntd_top_*.spef``           dd17d4f2dd8c475405bbd4d23e17fdcd0bdab58442c245ceccff42712de562a3
+``views/ntd_tile.lef``       7b052c5da6d982d5d08584f496480bf8b54b22b472474d4f9e3cf0ef61a430f9
+``views/ntd_tile_ss.lib``    b5bce8b8750825b013c7f210c8983338c47e405ba332126629d2cf8d33e2e388
+``views/ntd_tile_ff.lib``    2a0c0a65ac31bb1178c2038d4b79954be9c97ce9ab2588d439ee19cf65952311
+``views/ntd_tile_tt.lib``    f218aa8b920ef436249dc80c13afcd465f5616a49fff8cf5e2ef85dc7974c0db
+``views/ntd_tile_pins.txt``  5ba4e6f2f6c153df7cb3a422f15453713b6b545bbc5003910f6fd53c3b649a7f
+``views/ntd_top.lef``        f619e81ca0a631a77f93dc40b1e9879ecbd79c556b661006ebff8a043658d0d0
+``views/ntd_top_ss.lib``     1a344db8c60137bd9c32e9dc465f5f3a3a0060cc5b0d31bdcef8cfb3b58c6eed
+``views/ntd_top_ff.lib``     f13e022080d33f33d944e55531afff69f26d3c91435da95979bf1fe655e72993
+``views/ntd_top_tt.lib``     a5c3f649b36ff8eb4c0d19c3bb7f21fd6cbfe328615aff8f1292b715ae0cfc3d
+===========================  ================================================================
+
+The three SPEF files of a level are one extraction. The top's GDS and
+its SPEF, now written by OpenROAD's extractor, carry their build date,
+so their sums change from build to build; the top's netlist and every
+tile view are the same in each build.
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+A dry run of ``.ci/run`` in a clean clone of 6d81c3e, the last commit
+before the release that changes a test input or the flow, with an empty
+``HOME`` and ``CI=true``, ended ``ci: 13 passed, 0 failed`` in 38
+minutes (ci-1.2-1). It ran beside the top's record run.
+
+Open items
+~~~~~~~~~~
+
+* The tile keeps the router's own extraction. Its timer gap to sign-off
+  was not measured, and its hold margin of 10 ps at the tree stage
+  stays.
+* The channel under c2 r0 still holds 42 nets routed over twice their
+  box (``runs/corridor.rst``); none misses slew or timing.
+* Timer gaps left with the same parasitics are all pessimistic in the
+  flow, up to 12 ps at ports; their cause and a 5 ps setup difference
+  at SS were not found (``runs/timer_gaps.rst``).
+* Power: causes 3 to 9 of the power record were not tried. The tiles
+  are counted at each tile's own bench run, and glitch power is not
+  counted.
+* The open items of release 1.1 otherwise stand: SRAM views
+  typical-only, DRC sampled, mutant survivors listed in the plan, reset
+  cases, the 165-cycle groups case, and no reading of the views by the
+  shader core's tools.
+
 Release 1.1
 -----------
 

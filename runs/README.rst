@@ -105,6 +105,10 @@ top-route-29         15f3fb8    final         +6.2         0       +8.5        0
 flat-14              15f3fb8    flat          +8.3         0       +8.5        n/a       n/a    n/a         ``../doc/release.rst``
 corridor-1           15f3fb8    layout        n/a          n/a     n/a         n/a       n/a    n/a         ``corridor.rst``
 tile-record-5        15f3fb8    record        +15.3        0       +8.0        n/a       0      3,339       ``../doc/release.rst``
+top-record-6         15f3fb8    record        +8.8         0       +8.4        n/a       0      9,780       ``../doc/release.rst``
+ci-1.2-1             6d81c3e    CI            n/a          n/a     n/a         n/a       n/a    n/a         ``../doc/release.rst``
+paths-12, paths-13   15f3fb8    timing        n/a          n/a     n/a         n/a       n/a    n/a         ``worst_paths.rst``
+release-1.2-check-1  62aa989    make signoff  +15.3/+8.8   0       +8.0/+8.4   n/a       0      n/a         ``../doc/release.rst``
 ===================  =========  ============  ===========  ======  ==========  ========  =====  ==========  ===========================
 
 Runs top-route-23 to 27, flat-10 to 12, tile-record-3, top-record-4 and
