@@ -588,6 +588,63 @@ The edge is 97.2 um, 2,025 M5 tracks at 48 nm, so the pins use under a
 third of the tracks. That leaves room to skip the M5 strap tracks and to
 place each weight byte over the lanes that use it.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels are to carry spare cells, so that a late logic fix can be
+made in the metal layers alone while the base layers stay as taped out.
+Release 1.2 has none, and this plan comes ahead of the flow that inserts
+them. Spares stand in groups. Each group is the same set of the kit's cells in RVT,
+the flavor with the least leakage, at the drives that small fixes most
+often need:
+
+===============  =====  ==========  =======================================
+Cell             Count  Area, um2   Use in a fix
+===============  =====  ==========  =======================================
+``NAND2x1``      2      0.175       any two-input function, with the INVs
+``NOR2x1``       2      0.175       as above
+``INVx2``        2      0.117       polarity, a multiplexer's select
+``BUFx2``        1      0.073       a repeater on a rerouted net
+``AO22x1``       1      0.131       a 2:1 multiplexer, with one INV
+``OA22x2``       1      0.146       gating and qualifying terms
+``XOR2x1``       1      0.175       parity and compare bits
+``SDFHx1``       2      0.729       a register or a pipeline stage
+``TIELOx1``      1      0.044       holds the group's inputs low
+Group            13     1.764
+===============  =====  ==========  =======================================
+
+The kit has no two-input multiplexer cell, so a mux is the AO22 with one
+INV. Every logic input of a group and the D pins of its flip-flops are
+tied low by the group's own tie cell, never left floating. The spare
+flip-flops take the clock from the nearest leaf of the tree and join the
+scan chains, so the tree, the clock check and the scan flush treat them
+as any other register, and a fix rewires only D and QN. They add 48
+clock sinks to a tile's 4,332 and 168 to the strip's 14,893, about ten
+flip-flops to each of the 16 chains.
+
+A tile carries 24 groups, 42.3 um2 or 1.3% of its 3,339 um2 of cells, on
+a grid of six columns and four rows, 16.6 um by 12.4 um apart, so that
+no lane, activation or hop register stands more than 10.4 um from a
+group. The strip carries 84 groups, 148.2 um2 or 1.5% of its 9,780 um2,
+in two rows along its length about 10 um apart, in the logic between
+the SRAMs and in the channel over the strip but not over weight SRAM
+set 1, so that column bases 0 to 3, the intake, the dispatch and the
+result collector each have groups among their registers. About 1.5% of
+the cell area is the usual allowance for a few fixes of a few gates
+each.
+
+The groups are placed on their grid as a step of the flow right after
+the floorplan, fixed and untouchable, so placement flows round them and
+no repair moves or resizes them. Utilization is reported with and
+without them. They raise each level's placed utilization by about one
+point, which puts the strip (64.6% at release 1.2) over the top of its
+55 to 65% band, so the band is judged without the spares. Equivalence
+proves each netlist against its RTL with the spares' outputs unloaded,
+since a spare drives nothing but its own scan link. The scan flush, the
+gate-level simulation, sign-off's cell count, utilization and power all
+count them. At TT their leakage is a few microwatts a level, and each
+spare flip-flop adds a clock pin's internal power.
+
 Clocking
 --------
 
