@@ -633,14 +633,18 @@ result collector each have groups among their registers. About 1.5% of
 the cell area is the usual allowance for a few fixes of a few gates
 each.
 
-The groups are placed on their grid as a step of the flow right after
-the floorplan, fixed and untouchable, so placement flows round them and
-no repair moves or resizes them. Utilization is reported with and
+Each level's RTL holds the groups as a module of library cells, each
+kept by an attribute, and synthesis keeps them although nothing reads
+their outputs: a trial synthesis of the tile with 24 groups kept all 312
+cells, its flip-flops 4,332 to 4,380 (spare-synth-1, not in the
+repository). The groups are placed on their grid as a step of the flow
+right after the floorplan, fixed and untouchable, so placement flows
+round them and no repair moves or resizes them. Utilization is reported with and
 without them. They raise each level's placed utilization by about one
 point, which puts the strip (64.6% at release 1.2) over the top of its
-55 to 65% band, so the band is judged without the spares. Equivalence
-proves each netlist against its RTL with the spares' outputs unloaded,
-since a spare drives nothing but its own scan link. The scan flush, the
+55 to 65% band, so the band is judged without the spares. Since the RTL holds the spares, equivalence proves each netlist
+against it with the spares on both sides, their outputs unloaded but
+for the flip-flops' scan links. The scan flush, the
 gate-level simulation, sign-off's cell count, utilization and power all
 count them. At TT their leakage is a few microwatts a level, and each
 spare flip-flop adds a clock pin's internal power.
