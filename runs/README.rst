@@ -109,6 +109,8 @@ top-record-6         15f3fb8    record        +8.8         0       +8.4        n
 ci-1.2-1             6d81c3e    CI            n/a          n/a     n/a         n/a       n/a    n/a         ``../doc/release.rst``
 paths-12, paths-13   15f3fb8    timing        n/a          n/a     n/a         n/a       n/a    n/a         ``worst_paths.rst``
 release-1.2-check-1  62aa989    make signoff  +15.3/+8.8   0       +8.0/+8.4   n/a       0      n/a         ``../doc/release.rst``
+spare-synth-1        eee9157    synthesis     n/a          n/a     n/a         n/a       n/a    2,686       ``spares_trial.rst``
+spare-tile-1         eee9157    sign-off      +11.7        0       +7.7        n/a       0      3,375       ``spares_trial.rst``
 ===================  =========  ============  ===========  ======  ==========  ========  =====  ==========  ===========================
 
 Runs top-route-23 to 27, flat-10 to 12, tile-record-3, top-record-4 and
@@ -127,6 +129,10 @@ the same tile with the same figures. eco-negative-1 is the own check
 ``eco-check-negative``: the tile's ECO on a tile with a setup miss that
 no repair may touch, which stopped after its two further rounds and
 named the endpoint (-1.8 ps).
+
+spare-synth-1 and spare-tile-1 are a trial of release 1.3's spare cells
+on eee9157 with changes that are not in the repository
+(``spares_trial.rst``).
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each
 level, which sign-off's ``record`` check compares against.
