@@ -8,6 +8,7 @@ from layout_reader import LayoutError, area_of, check_masters, is_macro, is_spac
 # The planned figures, held within the band that the floorplan check uses at placement.
 PLANNED = {"tile": 66.0, "strip": 60.0}   # percent
 BAND = 5.0                                # percent either way
+SPARE_PREFIX = "spare_"                   # spare cells, judged apart
 
 
 def standard_cells(layout, masters):
@@ -30,8 +31,16 @@ def measure_tile(path, masters, sites):
     core = row_area(layout, sites)
     if core <= 0:
         raise LayoutError(f"{path}: no rows")
-    cell_area = sum(area for _, area in standard_cells(layout, masters))
-    return {"core_area_um2": core, "cell_area_um2": cell_area, "utilization_pct": 100.0 * cell_area / core}
+    cells = standard_cells(layout, masters)
+    cell_area = sum(area for _, area in cells)
+    spare_area = sum(area for component, area in cells if component["name"].startswith(SPARE_PREFIX))
+    return {
+        "core_area_um2": core,
+        "cell_area_um2": cell_area,
+        "spare_area_um2": spare_area,
+        "utilization_pct": 100.0 * (cell_area - spare_area) / core,
+        "utilization_with_spares_pct": 100.0 * cell_area / core,
+    }
 
 
 # TOP
@@ -85,13 +94,18 @@ def measure_top(path, masters, sites, tile):
         sram_area += width * max(inside, 0) / units
 
     strip_cells = 0.0
+    strip_spares = 0.0
     channel_cells = 0.0
+    channel_spares = 0.0
     for component, area in standard_cells(layout, masters):
         middle = component["y"] + masters[component["master"]]["size"][1] * units / 2
+        spare = component["name"].startswith(SPARE_PREFIX)
         if middle < strip_top:
             strip_cells += area
+            strip_spares += area if spare else 0.0
         elif middle < lowest:
             channel_cells += area
+            channel_spares += area if spare else 0.0
 
     width = (right - left) / units
     strip_area = width * (strip_top - bottom) / units
@@ -102,9 +116,13 @@ def measure_top(path, masters, sites, tile):
         "strip_area_um2": strip_area,
         "sram_area_um2": sram_area,
         "cell_area_um2": strip_cells,
-        "utilization_pct": 100.0 * strip_cells / (strip_area - sram_area),
+        "spare_area_um2": strip_spares,
+        "utilization_pct": 100.0 * (strip_cells - strip_spares) / (strip_area - sram_area),
+        "utilization_with_spares_pct": 100.0 * strip_cells / (strip_area - sram_area),
         "channel_cell_area_um2": channel_cells,
-        "channel_utilization_pct": 100.0 * channel_cells / channel_area,
+        "channel_spare_area_um2": channel_spares,
+        "channel_utilization_pct": 100.0 * (channel_cells - channel_spares) / channel_area,
+        "channel_utilization_with_spares_pct": 100.0 * channel_cells / channel_area,
     }
 
 
@@ -139,13 +157,16 @@ def main():
         if key in stages[0][1]:
             print(f"{key} {stages[0][1][key]:.2f}")
     for stage, figures in stages:
-        for key in ("cell_area_um2", "utilization_pct", "channel_cell_area_um2", "channel_utilization_pct"):
+        for key in ("cell_area_um2", "spare_area_um2", "utilization_pct", "utilization_with_spares_pct",
+                    "channel_cell_area_um2", "channel_spare_area_um2", "channel_utilization_pct",
+                    "channel_utilization_with_spares_pct"):
             if key in figures:
                 print(f"{stage}_{key} {figures[key]:.2f}")
 
     utilization = stages[0][1]["utilization_pct"]
     good = low <= utilization <= high
-    print(f"{'PASS' if good else 'FAIL'} {area} utilization {utilization:.1f}% at placement (planned {PLANNED[area]:.0f}%, band {low:.0f} to {high:.0f}%)")
+    print(f"{'PASS' if good else 'FAIL'} {area} utilization {utilization:.1f}% at placement without spares, "
+          f"{stages[0][1]['utilization_with_spares_pct']:.1f}% with them (planned {PLANNED[area]:.0f}%, band {low:.0f} to {high:.0f}%)")
     return 0 if good else 1
 
 

@@ -49,11 +49,12 @@ set core_area [expr {($die_width - 2 * $core_inset_x) * ($die_height - 2 * $core
 puts [format "die %.3f x %.3f um, core %.1f um2, cells %.1f um2, utilization %.1f%%" \
     $die_width $die_height $core_area $cell_area [expr {100.0 * $cell_area / $core_area}]]
 
-# TAPS, GRID, PINS, SCAN
+# TAPS, GRID, PINS, SCAN, SPARES
 source [file join [file dirname [info script]] taps.tcl]
 source [file join [file dirname [info script]] power_grid.tcl]
 source [file join [file dirname [info script]] pins.tcl]
 source [file join [file dirname [info script]] scan_swap.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 # SAVE
 set stage 2_floorplan
