@@ -53,7 +53,8 @@ $(TILE_DIR)/1_synth.v: $(TILE_STAMPS)/synth
 # FLOORPLAN
 $(TILE_STAMPS)/floorplan: $(TILE_DIR)/1_synth.v FORCE
 	@scripts/content_stamp $@ $< $(TILE_SDC) $(TILE_SETTINGS) flow/tile/floorplan.tcl \
-	    flow/tile/taps.tcl flow/tile/power_grid.tcl flow/tile/pins.tcl flow/tile/scan_swap.tcl
+	    flow/tile/taps.tcl flow/tile/power_grid.tcl flow/tile/pins.tcl flow/tile/scan_swap.tcl \
+	    flow/tile/spares.tcl flow/spares.tcl
 
 $(TILE_DIR)/2_floorplan.odb: $(TILE_STAMPS)/floorplan
 	$(call tile_run,$(TILE_PNR) flow/tile/floorplan.tcl,2_floorplan)
