@@ -127,12 +127,13 @@ puts $summary [format "notch_um %.3f x %.3f from (%.3f, %.3f)" \
     [expr {$notch_x * $um}] [expr {[lindex $notch 1] * $um}]]
 close $summary
 
-# MACROS, TAPS, GRID, PINS, SCAN
+# MACROS, TAPS, GRID, PINS, SCAN, SPARES
 source [file join [file dirname [info script]] macros.tcl]
 source [file join [file dirname [info script]] taps.tcl]
 source [file join [file dirname [info script]] power_grid.tcl]
 source [file join [file dirname [info script]] pins.tcl]
 source [file join [file dirname [info script]] scan_swap.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 # SAVE
 write_db $results/2_floorplan.odb

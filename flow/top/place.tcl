@@ -140,7 +140,8 @@ repair_timing -setup
 # SPEF then gave more than once to the flat timing (top-route-14). Each
 # buffer or inverter tree below a tie goes, and each pin at its end takes a
 # tie of the value that the tree gave it, where the tree's last cell stood.
-# The scan inputs' tie is left alone: scan stitching has taken its pins.
+# The scan inputs' tie is left alone, since scan stitching has taken its
+# pins, and so are the spare groups' ties.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set tie_low [$db findMaster TIELOx1_ASAP7_75t_R]
@@ -176,7 +177,8 @@ proc constant_loads {net value location} {
 }
 set ties {}
 foreach inst [$block getInsts] {
-    if {[string match TIE* [[$inst getMaster] getName]] && [$inst getName] ne "scan_tie"} {
+    if {[string match TIE* [[$inst getMaster] getName]] && [$inst getName] ne "scan_tie"
+            && ![string match spare_* [$inst getName]]} {
         lappend ties $inst
     }
 }
