@@ -12,7 +12,7 @@ TOP_RTL ?= $(wildcard rtl/*.sv)
 TOP_SDC = constraints/ntd_top.sdc constraints/ntd_top_func.sdc constraints/ntd_top_shift.sdc
 TOP_SETTINGS = flow/top/libraries.tcl flow/top/reports.tcl
 TOP_FLOORPLAN_SCRIPTS = flow/top/floorplan.tcl flow/top/macros.tcl flow/top/taps.tcl \
-	flow/top/power_grid.tcl flow/top/pins.tcl flow/top/scan_swap.tcl
+	flow/top/power_grid.tcl flow/top/pins.tcl flow/top/scan_swap.tcl flow/top/spares.tcl flow/spares.tcl
 
 # TOOLS
 # Every tool runs on 4 threads; the synthesis script sets its own count.
