@@ -242,6 +242,14 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 optimize_mirroring
+
+# HOLD AT THE SRAMS
+# The SRAMs ask 50 ps of hold at their inputs, which a register one
+# inverter away can miss even with an ideal clock (-2.1 ps into weight
+# SRAM set 0's ce_in on the layout with spare cells). Such paths get their
+# delay here, so the placed top meets hold as the gate requires.
+repair_timing -hold
+detailed_placement
 check_placement
 
 # REPORTS

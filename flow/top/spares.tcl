@@ -1,14 +1,16 @@
 # SPARE CELLS
-# Groups stand on four lines across the strip (plan, Floorplan, Spare
-# cells). On each line every free span between SRAMs and keep-outs gets
-# its share of groups, evenly spread, so that the column bases, the
-# intake, the dispatch and the collector each have groups among their
-# registers. Only over weight SRAM set 0, where the strip has no rows,
-# do groups stand in the channel over the strip: elsewhere that channel
-# is left to the tiles' south pins and the row clocks, and with groups in
-# it the clock of tile c2 r0 detoured 66 um through the strip (18 ps late,
-# top-spare-1). They come after the strip's height is set, so the die
-# stays as planned.
+# Groups stand on four lines across the strip, 10 um apart (plan,
+# Floorplan, Spare cells). On each line every free span between SRAMs and
+# keep-outs gets its share of groups, evenly spread, so that the column
+# bases, the intake, the dispatch and the collector each have groups among
+# their registers. Only over weight SRAM set 0, where the strip has no
+# rows, do groups stand in the channel over the strip. Elsewhere the
+# channel and the strip's top rows are left to the tiles' south pins, the
+# row clocks and their repair buffers: with a line of groups in the
+# channel, the clock of tile c2 r0 detoured 66 um through the strip
+# (top-spare-1), and a line in the top rows took 95 um2 more of repair
+# buffers and lifted the placed strip to 65.2%. They come after the
+# strip's height is set, so the die stays as planned.
 source [file join [file dirname [info script]] .. spares.tcl]
 set block [ord::get_db_block]
 set clock [[$block findBTerm clk] getNet]
@@ -63,8 +65,8 @@ proc free_spans {y avoid} {
 }
 
 set set0 [[$block findInst u_weight_store.u_set0.u_sram] getBBox]
-set lines [list 8.0 22.0 36.0 44.5 [expr {[ord::dbu_to_microns $tile_base] - 4.0}]]
-set steps {14.0 14.0 14.0 16.0 16.0}
+set lines [list 6.0 16.0 26.0 36.0 [expr {[ord::dbu_to_microns $tile_base] - 4.0}]]
+set steps {14.0 14.0 14.0 14.0 16.0}
 set spares {}
 set index 0
 foreach line $lines step_um $steps {
