@@ -591,10 +591,9 @@ place each weight byte over the lanes that use it.
 Spare cells
 ~~~~~~~~~~~
 
-Both levels are to carry spare cells, so that a late logic fix can be
-made in the metal layers alone while the base layers stay as taped out.
-Release 1.2 has none, and this plan comes ahead of the flow that inserts
-them. Spares stand in groups. Each group is the same set of the kit's cells in RVT,
+Both levels carry spare cells, so that a late logic fix can be made in
+the metal layers alone while the base layers stay as taped out. Spares
+stand in groups. Each group is the same set of the kit's cells in RVT,
 the flavor with the least leakage, at the drives that small fixes most
 often need:
 
@@ -616,38 +615,67 @@ Group            13     1.764
 The kit has no two-input multiplexer cell, so a mux is the AO22 with one
 INV. Every logic input of a group and the D pins of its flip-flops are
 tied low by the group's own tie cell, never left floating. The spare
-flip-flops take the clock from the nearest leaf of the tree and join the
-scan chains, so the tree, the clock check and the scan flush treat them
-as any other register, and a fix rewires only D and QN. They add 48
-clock sinks to a tile's 4,332 and 168 to the strip's 14,893, about ten
-flip-flops to each of the 16 chains.
+flip-flops take the clock and join the scan chains, so the tree, the
+clock check and the scan flush treat them as any other register, and a
+fix rewires only D and QN. They add 48 clock sinks to a tile's 4,332 and
+134 to the strip's 14,893, 12 to each of a tile's four chains and 8 or 9
+to each strip segment.
 
-A tile carries 24 groups, 42.3 um2 or 1.3% of its 3,339 um2 of cells, on
-a grid of six columns and four rows, 16.6 um by 12.4 um apart, so that
-no lane, activation or hop register stands more than 10.4 um from a
-group. The strip carries 84 groups, 148.2 um2 or 1.5% of its 9,780 um2,
-in two rows along its length about 10 um apart, in the logic between
-the SRAMs and in the channel over the strip but not over weight SRAM
-set 1, so that column bases 0 to 3, the intake, the dispatch and the
-result collector each have groups among their registers. About 1.5% of
-the cell area is the usual allowance for a few fixes of a few gates
-each.
+A tile carries 24 groups, 42.3 um2 or 1.2% of its 3,397 um2 of cells, on
+a grid of six columns and four rows, 16.4 um by 12.3 um apart, so that
+no lane, activation or hop register stands more than 11.6 um from a
+group's centre. The strip carries 67 groups, 118.2 um2 or 1.2% of its
+9,754 um2 of cells. Four lines cross the strip 10 um apart, at 6, 16, 26
+and 36 um, and each free span between the SRAMs and their keep-outs gets
+one group per 14 um of its length, 64 groups in all. Three more stand in
+the channel over weight SRAM set 0, where the strip has no rows. The
+rest of the channel over the strip and the strip's top rows are left to
+the tiles' south pins, the row clocks and the repair buffers of the
+paths into the tiles. With a line of groups in the channel, the clock of
+tile c2 r0 detoured 66 um through the strip and the tile clock pins
+spread to 20.4 ps, and a line in the top rows drew 95 um2 more of repair
+buffers and put the placed strip over its band.
 
-Each level's RTL holds the groups as a module of library cells, each
-kept by an attribute, and synthesis keeps them although nothing reads
-their outputs: a trial synthesis of the tile with 24 groups kept all 312
-cells, its flip-flops 4,332 to 4,380 (spare-synth-1, not in the
-repository). The groups are placed on their grid as a step of the flow
-right after the floorplan, fixed and untouchable, so placement flows
-round them and no repair moves or resizes them. Utilization is reported with and
-without them. They raise each level's placed utilization by about one
-point, which puts the strip (64.6% at release 1.2) over the top of its
-55 to 65% band, so the band is judged without the spares. Since the RTL holds the spares, equivalence proves each netlist
-against it with the spares on both sides, their outputs unloaded but
-for the flip-flops' scan links. The scan flush, the
-gate-level simulation, sign-off's cell count, utilization and power all
-count them. At TT their leakage is a few microwatts a level, and each
-spare flip-flop adds a clock pin's internal power.
+=========================  =========  ==============================
+Unit                       Registers  Farthest from a group's centre
+=========================  =========  ==============================
+Tile lanes                 2,304      11.5 um
+Tile activations           1,269      11.6 um
+Tile ports and hops        614        11.1 um
+Collector                  3,355      9.5 um
+Weight store               2,785      15.5 um
+Column bases 0 and 1       597 each   20.3 um
+Dispatch                   227        21.1 um
+Column bases 2 and 3       597 each   31.1 um
+Wave control               5,125      30.6 um
+Intake                     247        20.0 um (219), 134.9 um (28)
+=========================  =========  ==============================
+
+The figures are those of the placed levels (spare_reach.py on tile-spare-2
+and top-spare-3). The intake's other 28 registers carry requests down the
+channel between columns c1 and c2 from the notch, so a fix there needs a
+long wire from the strip. About 1.5% of the cell area is the usual
+allowance for a few fixes of a few gates each, and both levels stay a
+little under it to keep the strip within its band.
+
+The groups are not in the RTL. The floorplan step creates them after the
+die is sized, so the die stays as planned, on sites clear of the taps,
+and fixes them. The logic cells and the ties are kept from repair, so
+placement flows round them and no repair moves or resizes them. The
+flip-flops stay open to the scan stitching, which rewires their SI, and
+to the tree builder, which stops on an untouchable sink. The cells are
+named ``spare_<group>_<kind>`` and the tie nets ``spare_<group>_low``.
+Equivalence compares the final netlist with the RTL in functional mode,
+with ``scan_en`` low: the spare logic drives nothing and the spare
+flip-flops feed only the next scan input, so no spare reaches a compared
+point, and both the sign-off's check and the flow's own proof pass with
+the spares in place. The scan flush, the gate-level simulation, the
+sign-off's placed cell count and power count them, while its size check
+counts the synthesized netlist, which has none. Utilization is reported with
+and without them, and the 55 to 65% band of the strip and the 61 to 71%
+band of the tile are judged without them. A tile's spares take
+0.082 mW at TT, nearly all of it the flip-flops' clock pins (leakage
+0.04 uW), and their tree load another 0.089 mW (tile-spare-2).
 
 Clocking
 --------
