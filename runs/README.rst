@@ -111,6 +111,14 @@ paths-12, paths-13   15f3fb8    timing        n/a          n/a     n/a         n
 release-1.2-check-1  62aa989    make signoff  +15.3/+8.8   0       +8.0/+8.4   n/a       0      n/a         ``../doc/release.rst``
 spare-synth-1        eee9157    synthesis     n/a          n/a     n/a         n/a       n/a    2,686       ``spares_trial.rst``
 spare-tile-1         eee9157    sign-off      +11.7        0       +7.7        n/a       0      3,375       ``spares_trial.rst``
+tile-spare-1         ca6e2e5*   sign-off      n/a          n/a     n/a         n/a       n/a    n/a         ``../doc/plan.rst``
+tile-spare-2         ca6e2e5    sign-off      +17.7        0       +7.6        0         0      3,397       ``../doc/plan.rst``
+top-spare-1          4818e5b*   route         +18.3        0       +5.2        0         n/a    9,775       ``../doc/plan.rst``
+top-spare-2          4818e5b    route         +21.0        0       +10.4       0         n/a    9,817       ``../doc/plan.rst``
+trial-a, trial-b     4818e5b*   placement     +60.6/+67.2  0       -0.5/-2.1   n/a       n/a    n/a         ``../doc/plan.rst``
+top-spare-3          7cf1459    route         +7.1         0       +6.4        0         n/a    9,754       ``../doc/plan.rst``
+tile-record-6        7cf1459    record        +17.7        0       +7.6        0         0      3,397       ``../doc/release.rst``
+top-record-7         9e7853d    record        +11.4        0       +6.4        0         0      9,769       ``../doc/release.rst``
 ===================  =========  ============  ===========  ======  ==========  ========  =====  ==========  ===========================
 
 Runs top-route-23 to 27, flat-10 to 12, tile-record-3, top-record-4 and
@@ -133,6 +141,20 @@ named the endpoint (-1.8 ps).
 spare-synth-1 and spare-tile-1 are a trial of release 1.3's spare cells
 on eee9157 with changes that are not in the repository
 (``spares_trial.rst``).
+
+Runs tile-spare-1 to top-record-7 belong to release 1.3, whose spare
+cells they brought in (plan, Spare cells). A commit with an asterisk is
+the one that the run's scripts became; the run itself was made from the
+working tree before it. tile-spare-1 was a whole tile sign-off on a tile
+whose groups the legalizer had swept together and whose tie nets bore
+their tie cells' names, which the sign-off's netlist reader refused, so
+its rtl, structure, crossings, equiv, power and ir checks could not run
+and its parasitics check failed. top-spare-1 had a line of groups in the
+channel over the strip and top-spare-2 a line in the strip's top rows;
+trial-a and trial-b placed other lines into folders of their own (no
+top line; four lines 10 um apart, which was kept), and both missed the
+placed gate's hold at an SRAM input, which the hold repair at the end of
+placement in 7cf1459 mends. The top-spare figures are the flow's own.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each
 level, which sign-off's ``record`` check compares against.
