@@ -117,8 +117,8 @@ top-spare-1          4818e5b*   route         +18.3        0       +5.2        0
 top-spare-2          4818e5b    route         +21.0        0       +10.4       0         n/a    9,817       ``../doc/plan.rst``
 trial-a, trial-b     4818e5b*   placement     +60.6/+67.2  0       -0.5/-2.1   n/a       n/a    n/a         ``../doc/plan.rst``
 top-spare-3          7cf1459    route         +7.1         0       +6.4        0         n/a    9,754       ``../doc/plan.rst``
-tile-record-6        7cf1459    record        +17.7        0       +7.6        0         0      3,397       ``../doc/release.rst``
-top-record-7         9e7853d    record        +11.4        0       +6.4        0         0      9,769       ``../doc/release.rst``
+tile-record-6        162b62a    record        +17.7        0       +7.6        0         0      3,397       ``../doc/release.rst``
+top-record-7         0e7b23f    record        +11.4        0       +6.4        0         0      9,769       ``../doc/release.rst``
 ===================  =========  ============  ===========  ======  ==========  ========  =====  ==========  ===========================
 
 Runs top-route-23 to 27, flat-10 to 12, tile-record-3, top-record-4 and
