@@ -14,6 +14,7 @@ include tools/flat.mk
 include tools/reset.mk
 include tools/scan.mk
 include tools/handoff.mk
+include tools/eco_metal.mk
 include scripts/checks.mk
 
 .PHONY: help ci lock bench coverage mutants flow layout place early floorplan-check floorplan-check-negative equivalence own-checks signoff handoff clean FORCE
@@ -29,6 +30,7 @@ help:
 	@echo "make equivalence      the last netlist of each level against its RTL"
 	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 	@echo "make own-checks       the project's own checks on the routed levels"
+	@echo "make eco-metal        a metal-only change on the spare cells of LEVEL=tile or top (eco/LEVEL_trial)"
 	@echo "make signoff          every level to GDS and its views, the whole sign-off under the release bars, then the own checks"
 
 # SIGN-OFF GROUPS

@@ -207,6 +207,120 @@ Ports                                      Dir    Outside             Inside the
 
 Every port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry groups of spare cells, so that a late logic fix can be
+made in the metal layers while every layer below M1 stays as released. A
+group stands in one row and holds 13 RVT cells, named
+``spare_<group>_<kind>``. Its tie cell holds every logic input and the
+flip-flops' D low, and the logic outputs are open. The flip-flops are on
+the clock tree, with SE on ``scan_en`` and SI and QN in the scan chains.
+
+==============  =====  =========  ========  ============================
+Cell            Group  Tile (24)  Top (67)  Name of the kind
+==============  =====  =========  ========  ============================
+``NAND2x1``     2      48         134       ``nand_0``, ``nand_1``
+``NOR2x1``      2      48         134       ``nor_0``, ``nor_1``
+``INVx2``       2      48         134       ``inv_0``, ``inv_1``
+``BUFx2``       1      24         67        ``buf``
+``AO22x1``      1      24         67        ``ao22``
+``OA22x2``      1      24         67        ``oa22``
+``XOR2x1``      1      24         67        ``xor``
+``SDFHx1``      2      48         134       ``flop_0``, ``flop_1``
+``TIELOx1``     1      24         67        ``tie``
+==============  =====  =========  ========  ============================
+
+In a tile the groups stand on a grid of six columns and four rows, with
+their west ends at x = 8.7, 25.1, 41.5, 57.8, 74.3 and 90.6 um and their
+rows at y = 6.2, 18.6, 30.8 and 43.2 um. In the top's strip 64 groups
+stand on four lines at y = 5.9, 15.9, 25.9 and 35.9 um, 16 to a line
+between x = 40.0 and 391.5 um, in the spans between the SRAMs. Three
+more stand at y = 51.6 um over weight SRAM set 0, between x = 5.6 and
+41.1 um. The plan, section Spare cells, gives the reasons and the
+distance from each unit's registers to its nearest group.
+
+A change is made with ``make eco-metal LEVEL=tile`` or ``LEVEL=top``,
+from a folder ``eco/NAME`` given as ``ECO_TRIAL=eco/NAME`` (by default
+``eco/tile_trial`` or ``eco/top_trial``). The folder holds the change in
+the router's Tcl as ``change.tcl`` and the same change to the RTL as
+``rtl.patch``, which is applied to a copy of ``rtl/`` in the build
+folder. The change is written with two calls:
+
+* ``eco_gate KIND OUTPUT {PIN NET ...}`` puts a new gate on a spare of
+  KIND (``NAND2``, ``NOR2``, ``INV``, ``BUF``, ``AO22``, ``OA22`` or
+  ``XOR2``), with its output on the new net OUTPUT. Inputs that are not
+  named stay on the tie, so an ``AO22`` with only A1 and A2 named is an
+  AND2. The spare flip-flops are not offered yet, since their QN carries
+  the scan chain.
+* ``eco_connect INSTANCE PIN NET`` moves an existing pin to NET.
+
+A NET is a net of the released layout, a new gate's OUTPUT, or
+``INSTANCE/PIN``, which names the net on that pin in the released
+layout. Register names keep their synthesis suffix and may be given with
+``*`` (``u_io.tex_take$*/D``). The flip-flops have QN only, so a
+register's true output is the complement of the net on its QN. Each gate
+goes to the nearest free spare of its kind, measured from the cells that
+it joins. A change that the free spares cannot take stops the stage with
+the kind that was lacking.
+
+The stage copies the released layout of the level at its start, and
+writes into ``build/eco/ntd_LEVEL``. Only the nets whose pins changed
+are routed, while every other net is held as fixed metal, and no cell is
+placed, moved, resized or filled.
+
+=============================  ==========================================
+File                           Contents
+=============================  ==========================================
+``6_final.def``                the changed layout
+``6_final.gds``                its GDS, streamed as the level's flow does
+``6_final.v``                  the changed netlist
+``reports/spares.txt``         each new gate's spare, group, place and
+                               distance
+``reports/rerouted.txt``       the nets whose wires changed, and any other
+                               net that moved
+``reports/base_layers.txt``    the comparison of the layers below M1
+``reports/timing.txt``         setup, hold and slew of the changed nets,
+                               beside ``timing_released.txt``
+``summary.txt``                all of the above in short
+=============================  ==========================================
+
+The stage fails unless the base layers of the changed GDS equal the
+released GDS's, the changed netlist is proved equal to the patched RTL,
+no other net's wires moved, the router's check finds no violation that
+the released layout lacks, and the changed nets meet setup and hold.
+The base layers are the layers under M1 in the ASAP7 design rule manual,
+Tables 2.1.1, 2.2.1 and 2.4.1: WELL (1), FIN (2), GATE (7), DUMMY (8),
+GCUT (10), ACTIVE (11), NSELECT (12), PSELECT (13), LIG (16), LISD (17),
+V0 (18), SDT (88), SLVT (97), LVT (98), SRAMDRC (99), BOUNDARY (100) and
+SRAMVT (110), every datatype of each. The proof holds from any power-up
+state, as the released netlists' proofs do. It takes as hints the stages
+of a synthesis of the patched RTL, whose netlist is not used otherwise.
+
+===================================  ====================================
+Command                              What it does
+===================================  ====================================
+``make eco-metal LEVEL=L``           the change, its layout and its
+                                     checks
+``make eco-metal-negative LEVEL=L``  the twins that must fail: a GDS with
+                                     a cell moved, one with a cell added,
+                                     one without FIN, one without any
+                                     base layer, and the changed netlist
+                                     against the released RTL
+``make eco-metal-signoff LEVEL=L``   sign-off's slack, electrical and
+                                     frozen checks on the changed layout,
+                                     into ``build/signoff/eco-L``
+===================================  ====================================
+
+The sign-off configurations ``signoff/ntd_tile_eco.toml`` and
+``signoff/ntd_top_eco.toml`` name the changed files and freeze the base
+layers, pins and outline against the released DEF as copied. Only a
+partial verdict with all three checks passed is accepted. The trial
+changes and their results are in the run record Metal-only changes on
+spare cells. ``ECO_METHOD=database`` routes the change in the released
+database instead of holding the other nets, and the router may then move
+wires of neighbouring nets to make way.
+
 Open items
 ----------
 

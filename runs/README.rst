@@ -119,6 +119,10 @@ trial-a, trial-b     4818e5b*   placement     +60.6/+67.2  0       -0.5/-2.1   n
 top-spare-3          7cf1459    route         +7.1         0       +6.4        0         n/a    9,754       ``../doc/plan.rst``
 tile-record-6        162b62a    record        +17.7        0       +7.6        0         0      3,397       ``../doc/release.rst``
 top-record-7         0e7b23f    record        +11.4        0       +6.4        0         0      9,769       ``../doc/release.rst``
+eco-tile-7           4668c94*   ECO           +10.3        0       +7.0        n/a       0      n/a         ``eco_metal.rst``
+eco-tile-signoff-7   4668c94*   sign-off      +17.7        0       +7.6        n/a       n/a    n/a         ``eco_metal.rst``
+eco-top-6            4668c94*   ECO           +7.1         0       +6.4        n/a       0      n/a         ``eco_metal.rst``
+eco-top-signoff-6    4668c94*   sign-off      +11.4        0       +6.4        n/a       n/a    n/a         ``eco_metal.rst``
 ===================  =========  ============  ===========  ======  ==========  ========  =====  ==========  ===========================
 
 Runs top-route-23 to 27, flat-10 to 12, tile-record-3, top-record-4 and
@@ -155,6 +159,11 @@ trial-a and trial-b placed other lines into folders of their own (no
 top line; four lines 10 um apart, which was kept), and both missed the
 placed gate's hold at an SRAM input, which the hold repair at the end of
 placement in 7cf1459 mends. The top-spare figures are the flow's own.
+The eco runs are the metal-only trial changes on the layouts of
+tile-record-6 and top-record-7 (``eco_metal.rst``, which lists the
+earlier eco runs); their ECO rows give the router's timing of the
+changed layout read from its DEF, and their sign-off rows sign-off's
+slack, electrical and frozen checks alone.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each
 level, which sign-off's ``record`` check compares against.

@@ -80,6 +80,7 @@ The flow, the benches and the checks run from `make`:
 | `make gate` | the placed-design gate: constraints, placement, supplies, slack |
 | `make equivalence` | each level's last netlist proved equal to its RTL |
 | `make own-checks` | the project's own checks on the routed levels, each with a failing twin |
+| `make eco-metal LEVEL=tile` | a metal-only change on the spare cells of the released tile (or `top`), with its base-layer comparison, proof and timing (`doc/integration.rst`) |
 | `make signoff` | both levels to GDS and their hand-off views, the whole sign-off of each under the release bars (`SIGNOFF_FLAGS=` leaves them out), then the own checks |
 
 `build/` holds every generated file and is never committed.
