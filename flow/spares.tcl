@@ -119,8 +119,8 @@ proc spare_row_at {x y avoid} {
     return {}
 }
 
-# Fixes the groups, keeps the logic cells, the ties and their nets from
-# repair, and joins the new cells to the supplies. The flip-flops stay open to the scan stitching and the tree
+# Fixes the groups, and keeps the logic cells, the ties and their nets
+# from repair. The flip-flops stay open to the scan stitching and the tree
 # builder, which stops on an untouchable sink. The legalizer is not run
 # here: with the netlist still unplaced it swept the groups together.
 proc spare_groups_fix {cells} {
@@ -136,7 +136,6 @@ proc spare_groups_fix {cells} {
             $net setDoNotTouch 1
         }
     }
-    global_connect
 }
 
 # Writes the count by kind and the spares' cell area to FILE.
