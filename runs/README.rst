@@ -119,10 +119,15 @@ trial-a, trial-b     4818e5b*   placement     +60.6/+67.2  0       -0.5/-2.1   n
 top-spare-3          7cf1459    route         +7.1         0       +6.4        0         n/a    9,754       ``../doc/plan.rst``
 tile-record-6        162b62a    record        +17.7        0       +7.6        0         0      3,397       ``../doc/release.rst``
 top-record-7         0e7b23f    record        +11.4        0       +6.4        0         0      9,769       ``../doc/release.rst``
+flat-15              0e7b23f    flat timing   +7.1         0       +6.4        n/a       n/a    n/a         ``../doc/release.rst``
 eco-tile-7           4668c94*   ECO           +10.3        0       +7.0        n/a       0      n/a         ``eco_metal.rst``
 eco-tile-signoff-7   4668c94*   sign-off      +17.7        0       +7.6        n/a       n/a    n/a         ``eco_metal.rst``
 eco-top-6            4668c94*   ECO           +7.1         0       +6.4        n/a       0      n/a         ``eco_metal.rst``
 eco-top-signoff-6    4668c94*   sign-off      +11.4        0       +6.4        n/a       n/a    n/a         ``eco_metal.rst``
+ci-1.3-1             512eee2    CI            n/a          n/a     n/a         n/a       n/a    n/a         ``../doc/release.rst``
+tile-record-7        1dc718c    record        +17.7        0       +8.0        0         0      3,397       ``eco_metal.rst``
+eco-tile-8           1dc718c    ECO           +10.4        0       +6.9        n/a       0      n/a         ``eco_metal.rst``
+eco-top-7, -8        1dc718c    ECO           +35.1        0       +9.9        n/a       0      n/a         ``eco_metal.rst``
 ===================  =========  ============  ===========  ======  ==========  ========  =====  ==========  ===========================
 
 Runs top-route-23 to 27, flat-10 to 12, tile-record-3, top-record-4 and
@@ -164,6 +169,17 @@ tile-record-6 and top-record-7 (``eco_metal.rst``, which lists the
 earlier eco runs); their ECO rows give the router's timing of the
 changed layout read from its DEF, and their sign-off rows sign-off's
 slack, electrical and frozen checks alone.
+
+ci-1.3-1, a dry run of the CI at 512eee2, failed at the placed tile's
+gate: the spare cells' 624 supply pins were open at placement. The
+layouts rebuilt with the spares joined at the floorplan (78e031a,
+1dc718c) gave tile-record-7 (passed) and the runs eco-tile-8, eco-top-7
+and eco-top-8 (``eco_metal.rst``, Release layouts), but their top placed
+the strip at 65.01%, over its band, so eb45178 returned to the layouts of
+tile-record-6 and top-record-7 and lists the open supply pins as pending.
+top-record-8, a CI dry run ci-1.3-2 and the release check at 512eee2
+were stopped on the way, and ``signoff.csv`` holds tile-record-6 and
+top-record-7 again.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each
 level, which sign-off's ``record`` check compares against.

@@ -233,11 +233,44 @@ Sign-off runs eco-tile-signoff-2, -4 and -5 on the tiles of eco-tile-2,
 eco-top-signoff-6, gave the same figures. The base-layer comparison is the longest step at the top, about
 4 to 5 minutes of the run.
 
+Release layouts
+---------------
+
+eco-tile-7 and eco-top-5 and -6 ran on the layouts of tile-record-6 and
+top-record-7, which release 1.3 keeps. A rebuild in which the spare
+cells joined the supplies at the floorplan (78e031a, since returned in
+eb45178) moved one repair inverter in the routed tile, and through the
+tile's views gave a different top, whose strip placed at 65.01%, over
+its band. The stage was run on those layouts as well:
+
+=================  ================================  ===========================================
+Run                Change                            Result
+=================  ================================  ===========================================
+eco-tile-8         the tile's trial                  passed; sign-off (eco-tile-signoff-8)
+                                                     setup +17.70 ps, hold +7.99 ps
+eco-top-7          the top's trial                   base layers equal, EQUIVALENT, 8 slew
+                                                     violations: the synchronizer's QN at
+                                                     262.6 ps and the weight NOR's output at
+                                                     227.0 ps (limit 200 ps)
+eco-top-8          ``eco/top_trial_buffered``, the   base layers equal, EQUIVALENT, 3 slew
+                   same with a repeater on the QN    violations: the NOR outputs at 238.9 and
+                   and one after each NOR            200.4 ps
+=================  ================================  ===========================================
+
+On that top the spares nearest to each gate's joined cells lay up to
+56 um from the registers that the NORs drive, and each gate is placed by
+the mean of the cells it joins, so a repeater goes beside one end of its
+wire and not along it. The stage's timing check stopped both runs, as
+it must. A change across 100 um of the strip needs repeaters placed
+along its route, which the mapping does not plan yet; both misses stay
+listed here and in the release note.
+
 Not done
 --------
 
 Sign-off's routing, antenna, DRC and LVS checks were not run on either
-changed layout, only the router's own check. No change has used an
+changed layout, only the router's own check. The mapping plans no
+repeaters along a long change (eco-top-7, eco-top-8). No change has used an
 AO22, an OA22, an XOR2 or a BUF, and the spare flip-flops are not
 offered yet, since their QN carries the scan chain. The sign-off
 configurations of the changes restate the modes and port budgets of each
