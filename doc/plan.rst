@@ -665,6 +665,11 @@ placement flows round them and no repair moves or resizes them. The
 flip-flops stay open to the scan stitching, which rewires their SI, and
 to the tree builder, which stops on an untouchable sink. The cells are
 named ``spare_<group>_<kind>`` and the tie nets ``spare_<group>_low``.
+They join VDD and VSS at routing, so the placed tile's gate counts their
+supply pins open, which the pending row ``ntd_tile_flow_supply`` lists.
+Joined at the floorplan, they moved one repair inverter in the routed
+tile, and the top rebuilt on that tile placed the strip at 65.01%, over
+its band.
 Equivalence compares the final netlist with the RTL in functional mode,
 with ``scan_en`` low: the spare logic drives nothing and the spare
 flip-flops feed only the next scan input, so no spare reaches a compared
