@@ -6,6 +6,272 @@ command in a clean clone with an empty build folder, gives
 ``SIGNOFF PASS`` at both levels and the project's own checks pass. Only
 the branch main is kept, so a release is named by its commit.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit eb45178 of main. Both levels carry spare cells,
+and a flow stage makes a late logic fix in the metal layers alone on
+them, at the same clock, outline, RTL function and locked testbench. A
+tile holds 24 groups of 13 cells and the strip 67, 4,615 spare cells in
+the block, and the stage was tried on one change at each level.
+``signoff/pending`` holds one row of the project's own,
+``ntd_tile_flow_supply`` (below). The commits after eb45178 change only
+the documents and the records, which the build does not read.
+
+Changes
+~~~~~~~
+
+* Spare cells (ca6e2e5, 4818e5b, 7cf1459). Each level's floorplan step
+  creates the groups after the die is sized, on sites clear of the taps,
+  fixes them and keeps their logic cells and ties from repair (plan,
+  Floorplan, Spare cells). A group holds two NAND2, two NOR2, two INV, a
+  BUF, an AO22, an OA22, an XOR2, two scan flip-flops on the clock and in
+  the chains, and the tie that holds every input low. The RTL is
+  unchanged: sign-off's RTL checks elaborate the RTL with no model of
+  plain library cells, which ended a first trial with the groups in the
+  RTL (``runs/spares_trial.rst``).
+* Strip placement (7cf1459). The top's placement ends with a hold repair,
+  since with the groups in place a register one inverter from an SRAM
+  input missed the SRAMs' 50 ps hold by 2.1 ps with an ideal clock and
+  failed the placed gate.
+* Metal-only ECO (4668c94, 512eee2, 73eb3d4). ``make eco-metal LEVEL=tile`` or
+  ``top`` maps a change written in the router's Tcl onto the nearest free
+  spares, routes only the changed nets with every other net held, and
+  checks the layers below M1 against the released GDS, proves the
+  changed netlist equal to the patched RTL and times the changed nets,
+  each check with a negative twin (``doc/integration.rst``, Spare cells
+  and metal-only changes; ``runs/eco_metal.rst``).
+* Utilization is reported with and without the spares and judged without
+  them; ``spare_reach.py`` gives each unit's farthest register from a
+  group.
+* Spare supplies (eb45178). The spare cells join VDD and VSS at routing,
+  so the placed tile's gate counts their 624 supply pins open, which
+  stands as the pending row ``ntd_tile_flow_supply``. Joined at the
+  floorplan (78e031a), they moved one repair inverter in the routed tile,
+  and the top rebuilt on that tile's views placed the strip at 65.01%,
+  over its band, so eb45178 returned to the layouts of the record runs.
+
+Spare cells
+~~~~~~~~~~~
+
+===========================  =====================  =====================
+Figure                       Tile                   Top's strip
+===========================  =====================  =====================
+Groups                       24 (6 x 4 grid)        67 (four lines and
+                                                    three over weight
+                                                    set 0)
+Cells                        312                    871
+NAND2, NOR2, INV, SDFH       48 each                134 each
+BUF, AO22, OA22, XOR2, tie   24 each                67 each
+Area                         42.3 um2 (1.2%)        118.2 um2 (1.2%)
+Placed utilization, without  66.2%                  64.5%
+and with spares              67.1%                  65.4%
+Scan chain lengths           4 x 1,095              16 x 4,224 to 4,225
+                                                    (with three tiles)
+===========================  =====================  =====================
+
+The shares are of each level's final cell area (tile 3,397 um2, strip
+9,754 um2). The farthest register of each unit from a group is in the
+plan (11.6 um in a tile; 9.5 to 31.1 um in the strip's units but for 28
+intake registers in the channel between columns c1 and c2, up to
+134.9 um).
+
+Metal-only trial changes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================  ========================  ===========================
+Figure                             Tile (eco-tile-7)         Top (eco-top-6)
+=================================  ========================  ===========================
+Change                             ``tex_take`` refused      ``weight_valid``,
+                                   while ``pending``         ``bias_valid`` qualified
+                                                             with ``port_enable``
+Spares used                        NAND2, INV (group 19)     2 x INV, 2 x NOR2
+                                                             (groups 35, 51, 52)
+Nets rerouted, other nets moved    5, 0                      10, 0
+Base layers below M1               equal                     equal
+Proof against the patched RTL      EQUIVALENT                EQUIVALENT
+Sign-off slack, electrical,        passed; +17.65 ps,        passed; +11.40 ps,
+frozen; setup, hold                +7.61 ps                  +6.38 ps
+                                   (eco-tile-signoff-7)      (eco-top-signoff-6)
+=================================  ========================  ===========================
+
+Both changes are guards that a late fix could bring, not known bugs. The
+negative twins failed as they must at both levels: a GDS with one cell
+moved, one with a cell added, one without FIN, a comparison without any
+base layer, and the changed netlist against the released RTL
+(NOT-EQUIVALENT). Neither change landed in the RTL, and the released
+layouts were not touched.
+
+Clock figures, flat
+~~~~~~~~~~~~~~~~~~~
+
+The project's clock check on the final layouts, in both modes, which
+gave the same figures (release 1.2: flat-14; release 1.3: flat-15, the
+own checks on the layouts of 0e7b23f):
+
+===================================  =====================  =====================
+Count (limit)                        Release 1.2            Release 1.3
+===================================  =====================  =====================
+Skew, pairs, SS (120 ps)             86.49 ps (setup),      77.11 ps (setup),
+                                     89.35 ps (hold)        85.82 ps (hold)
+Skew, pairs, TT and FF (120 ps)      70.09, 59.74 ps        61.02, 52.04 ps
+Late spread, SS, TT, FF (120 ps)     50.46, 36.06, 29.32    44.97, 35.38, 31.05
+Early spread, SS, TT, FF (120 ps)    45.23, 31.78, 24.38    35.20, 28.62, 26.06
+Insertion, SS and FF (640 ps)        436.5, 279.7 ps        426.8, 277.1 ps
+Clock slew, SS (100 ps)              84.6 ps                83.4 ps
+Tile clock pins, SS (20 ps)          12.8 ps                11.95 ps
+===================================  =====================  =====================
+
+Power before and after
+~~~~~~~~~~~~~~~~~~~~~~
+
+At TT on the locked bench's workload, in mW, from each level's whole
+sign-off:
+
+=========================================  ===============  ===============
+Part                                       Release 1.2      Release 1.3
+=========================================  ===============  ===============
+Tile (tile-record-5, tile-record-6)        11.893           12.130
+  spare cells, nearly all flip-flop clock  0                0.082
+  clock tree buffers                       2.018            2.107
+  hold buffers                             0.231            0.265
+  other cells                              9.644            9.676
+Top (top-record-6, top-record-7)           207.783          210.375
+  twelve tiles                             142.712          145.564
+  strip spare cells                        0                0.228
+  strip, SRAMs stated and the rest         65.071           64.583
+=========================================  ===============  ===============
+
+The spares' own power is 0.082 mW a tile and 0.228 mW in the strip, and
+the tile's tree grew by 6 buffers and 0.089 mW for their 48 clock pins.
+Their leakage is 0.04 uW a tile and 0.11 uW in the strip. Together that
+is 2.28 mW at the top. The top rose by 2.59 mW, so 0.31 mW (0.15%) is
+not the spares' own power or clock load: each tile's hold buffers rose
+from 1,435 to 1,608 and its other cells by 0.031 mW with the placement
+round the groups (0.79 mW for twelve), while the strip's other cells fell
+by 0.49 mW (1,919 hold buffers against 2,664). The bar that power rises
+by no more than the spares' leakage and clock load is missed by that
+0.31 mW.
+
+Sign-off
+~~~~~~~~
+
+Run release-1.3-check-2 was ``make signoff`` in a clean clone of
+eb45178, next to the locked limits, with an empty build folder and an
+empty ``HOME``, on 15 cores. It built both levels from RTL to GDS and
+their views, signed off the tile and then the top under the release
+bars, and ran the own checks. It took 84 minutes and ended with exit
+status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS ntd_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS ntd_top: 31 passed; not applicable: frozen, antenna, faults
+   own checks: all passed
+
+The lock, rebuilt (tile 5 of 5, top 4 of 4) and record (tile 14 of 14,
+top 17 of 17) checks passed, and the clone's sign-off figures equal the
+record runs'. release-1.3-check-1, the same at 512eee2, was stopped once
+the CI dry run at that commit had failed.
+
+============================  ===============================  ===============================
+Figure                        Release 1.3                      Release 1.2
+============================  ===============================  ===============================
+Setup at SS                   tile +17.7 ps, top +11.4 ps      tile +15.3 ps, top +8.8 ps
+Hold at FF                    tile +7.6 ps, top +6.4 ps        tile +8.0 ps, top +8.4 ps
+Power, workload at TT         tile 12.130 mW, top 210.37 mW    tile 11.893 mW, top 207.78 mW
+Static drop                   tile 0.43% (VDD), top 1.17%      tile 0.40% (VSS), top 1.27%
+                              (VSS, 8.2 mV)                    (VDD, 8.9 mV)
+Texel interval, latency       8 cycles, 120 cycles             same
+Flat setup at SS, hold at FF  +7.12 ps, +6.37 ps               +8.31 ps, +8.46 ps
+Flat hops, setup and hold     +274.47 ps, +67.42 ps            +265.14 ps, +63.84 ps
+Straight crossings            4,776 of 4,776                   same
+Scan                          16 of 16 chains flushed,         16 of 16, 4,179 to 4,180
+                              4,224 to 4,225 flip-flops
+Utilization, placed, without  tile 66.2%, strip 64.5%          tile 66.2%, strip 64.6%
+spares
+SLVT share                    tile 2.5%, top 7.2%              tile 2.4%, top 6.5%
+Hold buffers, cell area       tile 3.76%, top 1.60%            tile 3.31%, top 2.17%
+Placed cells                  tile 21,501, top 60,431          tile 21,031, top 59,476
+DRC, judged markers           0 (tile 36 of 50 windows,        same
+                              top 250 of 1,247)
+============================  ===============================  ===============================
+
+The record runs were tile-record-6 and top-record-7; the flat, clock,
+scan and cell figures come from the own checks on the same layouts
+(flat-15), and release-1.3-check-2 gave the same.
+
+Views
+~~~~~
+
+The committed views (``views/``) are those of 0e7b23f, which eb45178
+restores, and the rebuilt check held them to the clean clone's build.
+The sha256 sums of that build's views:
+
+===========================  ================================================================
+View                         sha256
+===========================  ================================================================
+``ntd_tile.gds``             962d290f1d00d441d87a01d7e7b031b772f444e6c26dca0fc843bbfb9e8732a8
+``ntd_tile.v``               7ecf7105c930f4919a0b42e72dbf7eca3483f1489a819de55999abead2c0a75f
+``ntd_tile_*.spef``          22423784f6adc314cbf46c78e121db174869c45b7cf6e0182e7060892ceb1c8f
+``ntd_top.gds``              d3115dd2996da0b5b6f71f548f792821c6fcc2d437be8f2815027739f79e24fe
+``ntd_top.v``                a35e5634dc6f58fbdec072db6e1438e760d16854b19221edc828840bc682b935
+``ntd_top_*.spef``           fc9da09b8622874e42dab7c8fe483d4b3bb53ad970434512e664983fa573743c
+``views/ntd_tile.lef``       7b052c5da6d982d5d08584f496480bf8b54b22b472474d4f9e3cf0ef61a430f9
+``views/ntd_tile_ss.lib``    676dbe61f35cbdfd6becd5320637e2bfbf6efe7d8e9b9895f454c453fe9f48e7
+``views/ntd_tile_ff.lib``    9c262f9bdc5511d2106fbd01c3ff85a426950a3c90883eb91540f716ebad494d
+``views/ntd_tile_tt.lib``    8b3a56add0e3a2051fe80fd23a6a57fcdc05c0434363e6f1dcdcb27fc264aeb2
+``views/ntd_tile_pins.txt``  5ba4e6f2f6c153df7cb3a422f15453713b6b545bbc5003910f6fd53c3b649a7f
+``views/ntd_top.lef``        f619e81ca0a631a77f93dc40b1e9879ecbd79c556b661006ebff8a043658d0d0
+``views/ntd_top_ss.lib``     559d95a4cd0cb5fd246383de4e39e48a4100a4f9d8078ce0e0c4c50d47f35655
+``views/ntd_top_ff.lib``     50eb69c30088977ec96c6e35a01f046c6db6d582dd387764c268b7d935c68854
+``views/ntd_top_tt.lib``     5ed3cbae908dab528f8e9dae28fa6826863cc735213b55c3ef54ca292d97e585
+===========================  ================================================================
+
+The clean clone's final DEFs equal those of the record runs (sha256
+beginning d5129273411b for the tile and 9d905784971d for the top), on
+which the metal-only trials ran. The top's GDS and SPEF carry their
+build date, so their sums change from build to build.
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+A dry run of ``.ci/run`` in a clean clone of eb45178, the last commit
+before the release note that changes a test input or the flow, with an
+empty ``HOME`` and ``CI=true``, ended ``ci: 13 passed, 0 failed`` in 33
+minutes (ci-1.3-3). The dry run at 512eee2 (ci-1.3-1) had failed at the
+placed tile's gate, on the spare cells' open supply pins, which led to
+eb45178.
+
+Open items
+~~~~~~~~~~
+
+* Power rose 0.31 mW more than the spares' own power and clock load
+  (above).
+* The strip's placed utilization without spares stands at 64.5%, near
+  the top of its band, and the strip's spares keep off the channel over
+  the strip and its top rows, so column bases 2 and 3 have registers up
+  to 31.1 um from a group and 28 intake registers up to 134.9 um.
+* ``ntd_tile_flow_supply``: the spare cells' supply pins are open in the
+  placed tile and join at routing.
+* The strip's placed utilization without spares (64.5%) lies within
+  placement noise of its band's top: a rebuild on a tile with one
+  inverter moved placed it at 65.01%.
+* Metal-only changes: on that rebuilt top the top's trial change missed
+  the 200 ps slew limit, as written and with repeaters (eco-top-7,
+  eco-top-8), since the mapping plans no repeaters along a long change.
+  Sign-off's routing, antenna, DRC and LVS checks were not run on the
+  changed layouts, only the router's own check. No
+  change has used an AO22, OA22, XOR2 or BUF, and the spare flip-flops
+  are not offered to a change yet, since their QN carries the scan
+  chain. The proof needs a synthesis of the patched RTL for its hints.
+* The open items of release 1.2 stand: the tile's own extraction and its
+  unmeasured timer gap, the detours under c2 r0, the pessimistic timer
+  gaps, power causes 3 to 9 not tried and glitch power not counted, SRAM
+  views typical-only, DRC sampled, mutant survivors listed in the plan,
+  reset cases, the 165-cycle groups case, and no reading of the views by
+  the shader core's tools.
+
 Release 1.2
 -----------
 

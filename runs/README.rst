@@ -128,6 +128,8 @@ ci-1.3-1             512eee2    CI            n/a          n/a     n/a         n
 tile-record-7        1dc718c    record        +17.7        0       +8.0        0         0      3,397       ``eco_metal.rst``
 eco-tile-8           1dc718c    ECO           +10.4        0       +6.9        n/a       0      n/a         ``eco_metal.rst``
 eco-top-7, -8        1dc718c    ECO           +35.1        0       +9.9        n/a       0      n/a         ``eco_metal.rst``
+ci-1.3-3             eb45178    CI            n/a          n/a     n/a         n/a       n/a    n/a         ``../doc/release.rst``
+release-1.3-check-2  eb45178    make signoff  +17.7/+11.4  0       +7.6/+6.4   n/a       0      n/a         ``../doc/release.rst``
 ===================  =========  ============  ===========  ======  ==========  ========  =====  ==========  ===========================
 
 Runs top-route-23 to 27, flat-10 to 12, tile-record-3, top-record-4 and
