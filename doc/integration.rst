@@ -8,8 +8,10 @@ request, fill and result ports of the interface specification, which
 also gives every port's behaviour. These notes cover what the integrator
 places, connects and times.
 
-The figures below are measured on the routed layout of run top-route-11
-(sign-off top-signoff-3, flat checks flat-4) unless marked planned. ``make handoff`` writes every view into
+The figures below are those of the release 1.3 layouts unless marked
+planned: sign-off runs tile-record-6 and top-record-7, the project's own
+checks on those layouts (flat-15), and the same checks on a rebuild whose
+final DEFs equal them (flat-16). ``make handoff`` writes every view into
 ``build/handoff``.
 
 Views
@@ -46,7 +48,9 @@ mode's without drivers, derates, case analysis or the exceptions on
 ``rst_n``, since the chip sets those itself. ``scan_en`` therefore has
 arcs, and the chip should hold it at 0 by case analysis in functional
 timing, because its tree to every scan flip-flop misses the functional
-period (setup slack -178.4 ps at SS in the view with the input at the clock edge). ``rst_n`` has the arcs of the first synchronizer stage. The
+period (setup slack -1,308.0 ps at SS in the view with the input at
+the clock edge, liberty-check in flat-16). ``rst_n`` has the arcs of
+the first synchronizer stage. The
 router leaves the block's setup exception on the tiles' scan inputs out
 of the top's view, so its ``scan_in`` setup arcs are stricter than the
 block's constraints.
@@ -80,20 +84,21 @@ Check                What passes                                    Planted faul
 ``pin-order-check``  the tile pin order against the tile's LEF      two pins swapped
 ===================  =============================================  ==============================
 
-``make own-checks`` was run on the final layouts of run top-route-11
-(flat-4), and every negative twin failed as it must. The check results:
+``make own-checks`` was run on the release 1.3 layouts as rebuilt by
+``make layout`` (flat-16), and every negative twin failed as it must.
+The check results:
 
 ===================  =======================================================  =========
 Check                Figures                                                  Result
 ===================  =======================================================  =========
-``liberty-check``    top: worst difference 0.88 ps (``res_data[36]`` late     pass
+``liberty-check``    top: worst difference 0.87 ps (``res_data[13]`` late     pass
                      arrival at SS), 676 port edges at each corner, 32
                      ``scan_in`` setup figures in the view alone; tile:
-                     worst 0.50 ps over 2,406 port edges
-``lef-check``        tile: 1,206 pins and 556,667 wiring points inside its    pass
+                     worst 0.54 ps over 2,406 port edges
+``lef-check``        tile: 1,206 pins and 560,652 wiring points inside its    pass
                      obstructions
 ``lef-check``        top: outline, pins, layers, cover and notch, with        pass
-                     2,284,462 wiring points inside the die and its
+                     2,251,781 wiring points inside the die and its
                      obstructions
 ``pin-order-check``  607 pins on the south edge and 597 on the north, all     pass
                      as in the LEF
@@ -138,19 +143,30 @@ Clock
 ``clk`` is the only clock, at 709 ps in function and up to 100 MHz in
 scan shift. The block has no generated clock and drives no clock out.
 Insertion delay from the ``clk`` pin to the block's registers, counted
-flat through the tiles, is 331.2 to 436.5 ps at SS, 257.7 to 335.3 ps at
-TT and 216.7 to 279.7 ps at FF (limit 640 ps). Skew between register and
-SRAM clock pins that share a path is 89.4 ps at SS, 70.1 ps at TT and
-59.7 ps at FF (limit 120 ps), and the spread of late arrivals over the
-same pins 50.5, 36.1 and 29.3 ps. The timer's own skew, which also counts
-the clock gates' pins as registers, is 122.9 ps at SS. Clock slew is at
-most 84.6 ps at SS against the constraints' 100 ps. These are the
-project's flat clock check on the release 1.2 layouts (flat-14).
+flat through the tiles, is 331.1 to 426.8 ps at SS, 255.6 to 330.6 ps at
+TT and 212.8 to 277.1 ps at FF (limit 640 ps). Skew between register and
+SRAM clock pins that share a path is 85.8 ps at SS, 61.0 ps at TT and
+52.0 ps at FF (limit 120 ps), and the spread of late arrivals over the
+same pins 45.0, 35.4 and 31.1 ps. The timer's own skew, which also counts
+the clock gates' pins as registers, is 124.0 ps at SS. Clock slew is at
+most 83.4 ps at SS against the constraints' 100 ps. These are the
+project's flat clock check on the release 1.3 layouts (flat-15, and
+flat-16 with the TT figures).
 
-The port budgets below count from the mean clock arrival at the block's
-registers. The shader core's tree should therefore drive the ``clk`` pin
-early by the block's insertion delay, so that the block's registers and
-those of the texture unit and the register file see the same edge.
+The port budgets below count from the mean clock arrival over the
+strip's registers alone: the tiles' registers, the SRAMs and the clock
+gates are left out. Flat timing takes the strip register nearest that
+mean as the reference. In the release 1.3 layout its clock arrives
+356.4 ps after the ``clk`` pin at SS, 276.0 ps at TT and 230.7 ps at FF,
+midway between early and late arrival, without the timing derates and
+without the constraints' driver on ``clk`` (flat-16). The shader core's
+tree should therefore drive the ``clk`` pin early by that arrival, so
+that the block's port registers and those of the texture unit and the
+register file see the same edge. The port paths keep little margin
+against a later reference: 7.1 ps of setup at SS, from ``res_ready``
+into the result collector, and 12.2 ps of hold at FF (flat-16). Since
+the tiles' registers are clocked later than the strip's, a reference
+taken over every register of the block would be later than this one.
 
 Reset
 -----
@@ -167,7 +183,8 @@ The block has 16 chains, from ``scan_in[k]`` to ``scan_out[k]``, which
 invert when their length is odd. They shift at up to 100 MHz with
 ``scan_en`` high, and ``scan_en`` must be 0 in functional use. Chain k
 runs through chain k mod 4 of three tiles and then a segment of strip
-flip-flops, and holds 4,173 to 4,177 flip-flops.
+flip-flops, and holds 4,224 to 4,225 flip-flops in the release 1.3
+layout (flat-15).
 
 Power
 -----
@@ -177,13 +194,11 @@ notch, and the shader core's grid connects to them. Inside the block the
 static drop from those straps to the cells is at most 3% a rail, 1% in
 the tile and 2% at the top, so the shader core's own drop adds to that.
 
-The block draws 218.6 mW at TT on the workload (top-record-3), each
-tile counted at the power of its own sign-off run, 12.8 mW
-(tile-record-2). The top's static drop is 1.23% (8.6 mV) on each rail
-of its 2% share, worst at the tiles of column c0, and the tile's 0.43%
-of its 1%, so the block uses at most 1.66% of the 3%. These are the
-figures of release 1.1; release 1.0.1
-drew 267.8 mW with drops of 1.50% and 0.47%. The SRAMs' power rests on their
+The block draws 210.37 mW at TT on the workload (top-record-7), each
+tile counted at the power of its own sign-off run, 12.130 mW
+(tile-record-6). The top's static drop is 1.17% (8.2 mV) on each rail
+of its 2% share, and the tile's 0.43% of its 1% (tile-record-6), so the
+block uses at most 1.60% of the 3%. The SRAMs' power rests on their
 typical-only views and is an estimate.
 
 Port timing
@@ -324,5 +339,5 @@ wires of neighbouring nets to make way.
 Open items
 ----------
 
-The release note (``doc/release.rst``, Open items) lists what stays
-open at release 1.0.
+The release note (``doc/release.rst``, section Release 1.3, Open items)
+lists what stays open at release 1.3.

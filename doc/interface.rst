@@ -35,7 +35,7 @@ Port                      Dir   Width  Use
 ========================  ====  =====  =============================================
 
 ``req_ready``, ``fill_ready``, ``res_valid``, ``res_data`` and ``res_tag``
-are driven from registers, gated only by the reset logic.
+are driven directly from registers.
 
 Request packets
 ---------------
@@ -119,7 +119,7 @@ Fill beats
 
 A latent is eight signed INT8 channels, channel ``c`` in bits
 ``[8c+7:8c]``. A fill beat carries two latents that are neighbours in x,
-the one with the lower address in ``fill_data[63:0]``.
+the one with the lower x in ``fill_data[63:0]``.
 
 * Fine load: the 32 x 32 grid in raster order, y major, 512 beats. Beat
   ``b`` holds latents ``(x, y) = (2*(b%16), b/16)`` and ``(2*(b%16)+1, b/16)``.
@@ -208,14 +208,21 @@ high with the same data until the transfer. A lone texel issued into an
 idle block returns within 128 cycles when ``res_ready`` is high. Texels
 that arrive together wait for their wave to form and start, so the first
 of twelve texels of one set sent back to back into an idle block takes
-longer, at most 164 cycles.
+longer, at most 164 cycles. These figures are for ``LANES`` = 32; with
+16 lanes they are 176 and 220 cycles. An idle block has returned every
+earlier result. Other arrival patterns are not bounded: a texel waits
+while its wave forms, and one that misses a wave waits for the next.
 
 Ordering rules
 --------------
 
 Requests are taken in order, and each takes effect before any later one.
 When a rule below holds a request, it stays at the port with ``req_ready``
-low, and no later request passes it.
+low, and no later request passes it. ``req_ready`` can stay low until
+``req_valid`` is seen, so a sender must raise ``req_valid`` without
+waiting for ``req_ready``. Requests are taken at most one every three
+cycles, and a request that no rule holds is taken by the third edge at
+which it is offered.
 
 =====================================  ==============================================================
 Case                                   Outcome
@@ -230,7 +237,8 @@ quarter beats of one row               read-modify-write of the row.
 Two writes to one weight, bias or      The later one wins.
 shift
 Latent load while an earlier load is   Held until the earlier load's last beat is written, so fill
-armed                                  beats always belong to the oldest unfinished load.
+armed                                  beats always belong to the oldest unfinished load, then taken
+                                       within 8 cycles of that beat's transfer.
 Latent load of grid ``g``              Held until every earlier texel has read the latent buffer.
                                        Seen by every later texel that reads ``g``, by no earlier one.
                                        With no load armed, it is taken within 8 cycles of reaching
@@ -239,7 +247,7 @@ Texel reading a grid under load        Held until the load's last beat is writte
                                        read by every texel, coarse region ``r`` by texels with
                                        ``region = r``. Texels of the other coarse region go on.
 Fill beat with no load armed           Not accepted (``fill_ready`` low) until a load is armed.
-Latent load with grid 3                Accepted, arms nothing.
+Latent load with grid 3                Held like any other load, then accepted; arms nothing.
 ``res_ready`` low                      Results wait. Texels are still accepted until internal queues
                                        are full; no result is dropped or reordered.
 Shift 24 to 31                         The layer's outputs are 0 (layer 3) or 0 after ReLU (layers
@@ -252,8 +260,10 @@ Throughput
 ----------
 
 Texels of one weight set, offered back to back, are accepted and returned
-at one texel per 8 cycles in steady state. Texels alternating between the
-two sets run at the same rate. A wave of up to 12 texels of one set runs
+at one texel per 8 cycles in steady state with ``res_ready`` high. Texels
+alternating between the two sets run at the same rate. These rates are
+for ``LANES`` = 32; with 16 lanes a wave of twelve texels takes 152
+cycles. A wave of up to 12 texels of one set runs
 on the twelve tiles together; it holds the oldest waiting texel and skips
 at most 12 texels of the other set.
 
@@ -272,12 +282,14 @@ effect                              every cycle whose closing edge applies reset
                                     cycle while reset is applied. No transfer completes at the
                                     edge where reset takes effect.
 Requests, fill beats and results    Accepted before that edge, they are discarded: queued and
-in flight                           running texels, undelivered results, armed loads and held
-                                    configuration writes are lost.
-Memories, biases and shifts         Not cleared. A write that was accepted but not yet
-                                    performed may be lost, and a weight row under
-                                    read-modify-write at that edge may be corrupted. After a
-                                    reset with no traffic in flight the contents are kept.
+in flight                           running texels, undelivered results and armed loads are
+                                    lost. A request held at the port is not taken; it is taken
+                                    after reset if still offered.
+Memories, biases and shifts         Not cleared. A write or fill beat accepted at or after the
+                                    edge that first samples ``rst_n`` low may be lost; earlier
+                                    ones are kept. A weight row under read-modify-write at that
+                                    edge may be corrupted. After a reset with no traffic in
+                                    flight the contents are kept.
 After reset                         ``req_ready`` rises in the cycle after the logic leaves
                                     reset, at the earliest the fifth cycle after ``rst_n`` is
                                     first sampled high. A request in the first cycle that
@@ -296,8 +308,10 @@ must be 0 in functional use.
 
 The SRAM enable, write and address registers of the weight store and
 the latent buffer are on the chains, so scan shift writes arbitrary rows
-into every SRAM and changes the biases and shifts. After scan, the
-network and the latents must be loaded again before texels are sent.
+into every SRAM and changes the biases and shifts. Scan shift also
+leaves every control register at the shifted pattern. After scan,
+``rst_n`` must be held low for its minimum time, and the network and the
+latents loaded again, before texels are sent.
 
 Tile ports
 ----------

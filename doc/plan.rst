@@ -49,7 +49,8 @@ Strip units
 Intake
 ~~~~~~
 
-``ntd_req_intake`` takes at most one request a cycle and decodes its kind.
+``ntd_req_intake`` takes at most one request every three cycles and
+decodes its kind.
 Texel requests get an 8-bit sequence number that wraps, which fixes the
 result order and the wave rule. A configuration packet or texel that an
 ordering rule blocks stays at the head with ``req_ready`` low, and nothing
@@ -283,8 +284,9 @@ With 16 lanes, rows of layers 1 and 2 are sent twice:
 
   48 + 4 + 64 + 4 + 32 = 152 cycles a wave, about 12.7 cycles a texel.
 
-That size also adds 56 cycles to every texel's latency (about 171 cycles
-for slot 0, est.), so it misses the latency limit of the interface
+That size also adds 56 cycles to every texel's latency (176 cycles for a
+lone texel, as the interface specification, section Results, gives for
+16 lanes), so it misses the latency limit of the interface
 specification, section Results. The tile keeps 32 lanes unless the first
 synthesis shows that it cannot fit.
 
@@ -340,7 +342,8 @@ Ordering rules. Each is met at the intake, by holding the head:
   read the latent buffer. Once armed, a texel that reads the grid under
   load waits until the load's last beat is written. Texels of the other
   coarse region go on.
-* A load of grid 3 is accepted and arms nothing.
+* A load of grid 3 is held like any other load, then accepted, and arms
+  nothing.
 * A wave starts only with a wave buffer reserved, so results wait while
   ``res_ready`` is low and texels are still accepted until the queues are
   full.
@@ -739,10 +742,12 @@ Reset
 ``rst_n`` enters as data through three flip-flops of ``ntd_sync`` with no
 asynchronous clear, and a fourth flip-flop applies the strip's synchronous
 reset. No register in the block has an asynchronous clear or set. The
-third stage also gates ``req_ready``, ``fill_ready`` and ``res_valid``
-after their registers, one cycle before the fourth flip-flop applies
+third stage also clears the ``req_ready``, ``fill_ready`` and
+``res_valid`` registers, one edge before the fourth flip-flop applies
 reset. They are therefore low in every cycle whose closing edge applies
-reset, and they stay low while reset is applied.
+reset, and they stay low while reset is applied. A transfer at an
+earlier edge is taken, and discarded with all else in flight when reset
+applies.
 
 Each column base registers the strip's reset once into ``rst_in_n`` of its
 bottom tile, and each tile registers it once more for itself and the tile
@@ -760,10 +765,9 @@ facts:
   rising edges inside the low time guarantee one clean sample, and a low
   time of L cycles gives at least L - 1. The applied reset then lasts
   at least L - 1 cycles in the strip and in every tile.
-* Every register with a reset clears in one applied cycle. The gate on
-  the handshake outputs opens one cycle before reset ends, so by then the
-  port registers must have been reset once already, which takes a second
-  applied cycle.
+* Every register with a reset clears in one applied cycle. The
+  handshake output registers are cleared from the edge before the first
+  applied one through the last applied one, so they need no more.
 * The result bus runs south against the reset. The bottom tile's logic is
   reset two cycles after the strip's (the column base register, then the
   tile's own), so a result that it sent just before its reset reaches the
@@ -1028,8 +1032,9 @@ earlier result and has had 150 quiet cycles since. Every result must
 come back exactly once, in request order, with its request's tag and the
 model's data. The first result of a lone texel must come within 128
 cycles of its request, and that of every larger group and every pair
-within 164 cycles, since the interface specification gives no tighter
-bound for a group or a pair. The run prints the first and last result
+within 164 cycles, a bound of the testbench's own, since the interface
+specification bounds no group or pair but twelve texels sent back to
+back. The run prints the first and last result
 latency of each group and ``FIGURE group_first_result_max_cycles``, the
 worst first result over groups of 2 to 12.
 
@@ -1047,9 +1052,9 @@ The bound for twelve texels has no margin. A scratch variant of the
 testbench, not listed, in which the second of twelve texels of one set is
 taken 4 cycles after the first and the rest follow back to back, gives a
 first result of 165 cycles on the unchanged RTL. The interface
-specification bounds only twelve texels sent strictly back to back, so
-no check was added for this case, which is listed here as a weakness of
-the specification's bound.
+specification bounds only a lone texel and twelve texels sent strictly
+back to back, and leaves other arrival patterns unbounded, so no check
+was added for this case.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~

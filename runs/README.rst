@@ -130,6 +130,7 @@ eco-tile-8           1dc718c    ECO           +10.4        0       +6.9        n
 eco-top-7, -8        1dc718c    ECO           +35.1        0       +9.9        n/a       0      n/a         ``eco_metal.rst``
 ci-1.3-3             eb45178    CI            n/a          n/a     n/a         n/a       n/a    n/a         ``../doc/release.rst``
 release-1.3-check-2  eb45178    make signoff  +17.7/+11.4  0       +7.6/+6.4   n/a       0      n/a         ``../doc/release.rst``
+flat-16              0db0819    flat timing   +7.1         0       +6.4        n/a       n/a    n/a         ``../doc/integration.rst``
 ===================  =========  ============  ===========  ======  ==========  ========  =====  ==========  ===========================
 
 Runs top-route-23 to 27, flat-10 to 12, tile-record-3, top-record-4 and
@@ -182,6 +183,14 @@ tile-record-6 and top-record-7 and lists the open supply pins as pending.
 top-record-8, a CI dry run ci-1.3-2 and the release check at 512eee2
 were stopped on the way, and ``signoff.csv`` holds tile-record-6 and
 top-record-7 again.
+
+flat-16 is ``make own-checks`` on layouts rebuilt by ``make layout`` at
+0db0819, whose flow scripts are those of eb45178, from an empty build
+folder; the final DEFs equal those of tile-record-6 and top-record-7
+(sha256 d5129273411b and 9d905784971d), every own check passed and
+every negative twin failed as it must. Its figures equal flat-15's, and
+it adds the TT clock figures, the port reference arrivals and the view
+checks that the integration notes give.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each
 level, which sign-off's ``record`` check compares against.
