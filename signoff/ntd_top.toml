@@ -41,8 +41,8 @@ stage = "layout"
 reason = "flip-flops are swapped for scan flip-flops after the floorplan and the strip's segments are stitched after placement"
 
 [[retimed]]
-registers = ["u_result.*"]
-reason = "No synthesis step changes these registers. The check pairs registers by name, and synthesis names each bit of the collector's unpacked done array by element (done[b][k]), while the check's RTL reader packs each row into a 12-bit word with element 0 at bit 11. So done[b][k] meets done[b][11-k], and the 228 registers that read done through deliver differ, in the synthesized netlist as in the final one. Naming arrays as that reader does clears the collector but costs 1,505 cells and 2% of strip area, and breaks the pairing of the wave queues. The equivalence checker proves the final netlist equal to the RTL with registers not paired one to one (make top_equivalence), with every compare point proved and none left open"
+registers = ["u_result.done"]
+reason = "No synthesis step changes these registers. The check pairs registers by name, and synthesis names each bit of the collector's unpacked done array by element (done[b][k]), while the check's RTL reader packs each row into a 12-bit word with element 0 at bit 11, so done[b][k] meets done[b][11-k]. Unlisted, the 36 done registers and the 192 registers that read done through deliver fail to pair; with done listed, the check proves the next state of every register, those 192 included. Naming arrays as that reader does clears the collector but costs 1,505 cells and 2% of strip area, and breaks the pairing of the wave queues. The equivalence checker proves the final netlist equal to the RTL with registers not paired one to one (make top_equivalence), with every compare point proved and none left open"
 
 # Hand-off views, as make handoff writes them
 [[rebuilt]]
