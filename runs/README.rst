@@ -131,6 +131,8 @@ eco-top-7, -8        1dc718c    ECO           +35.1        0       +9.9        n
 ci-1.3-3             eb45178    CI            n/a          n/a     n/a         n/a       n/a    n/a         ``../doc/release.rst``
 release-1.3-check-2  eb45178    make signoff  +17.7/+11.4  0       +7.6/+6.4   n/a       0      n/a         ``../doc/release.rst``
 flat-16              0db0819    flat timing   +7.1         0       +6.4        n/a       n/a    n/a         ``../doc/integration.rst``
+rtl-none-1           a9f6180*   sign-off rtl  n/a          n/a     n/a         n/a       n/a    n/a         ``README.rst``
+rtl-narrow-1, -2     a9f6180*   sign-off rtl  n/a          n/a     n/a         n/a       n/a    n/a         ``README.rst``
 ===================  =========  ============  ===========  ======  ==========  ========  =====  ==========  ===========================
 
 Runs top-route-23 to 27, flat-10 to 12, tile-record-3, top-record-4 and
@@ -191,6 +193,18 @@ folder; the final DEFs equal those of tile-record-6 and top-record-7
 every negative twin failed as it must. Its figures equal flat-15's, and
 it adds the TT clock figures, the port reference arrivals and the view
 checks that the integration notes give.
+
+rtl-none-1 and rtl-narrow-1 and -2 are sign-off's RTL check alone
+(``--only rtl``) of the top on the layouts of flat-16. rtl-none-1 ran a
+copy of the configuration, in the build folder, with no ``[[retimed]]``
+entry: 228 of 14,972 registers' next states differed, the 36 bits of the
+collector's ``done`` and 192 that read it through ``deliver``
+(``current_buffer``, ``current_select``, ``current_valid``,
+``location_valid``, ``out_sequence``, ``out_valid``, ``remaining``,
+``skid_data``, ``skid_tag``, ``skid_valid``). rtl-narrow-1 and -2 ran
+with the entry narrowed to ``u_result.done`` (rtl-narrow-2 with the
+reason text as committed) and passed, 14,977 of 14,977 next states
+proved and none left to random runs.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off of each
 level, which sign-off's ``record`` check compares against.
