@@ -339,5 +339,5 @@ wires of neighbouring nets to make way.
 Open items
 ----------
 
-The release note (``doc/release.rst``, section Release 1.3, Open items)
-lists what stays open at release 1.3.
+The release note (``doc/release.rst``, sections Release 1.3.1 and
+Release 1.3, Open items) lists what stays open at release 1.3.1.

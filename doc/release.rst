@@ -6,6 +6,102 @@ command in a clean clone with an empty build folder, gives
 ``SIGNOFF PASS`` at both levels and the project's own checks pass. Only
 the branch main is kept, so a release is named by its commit.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is commit cae60ff of main. It changes no RTL, constraint,
+flow script or layout of release 1.3, whose layouts it rebuilds: the
+final DEFs equal release 1.3's (sha256 beginning d5129273411b for the
+tile and 9d905784971d for the top). It narrows the top's sign-off entry
+that kept registers out of sign-off's register-by-register RTL check,
+and it settles points that the interface specification, the plan and
+the integration notes left silent or stated wrongly. ``signoff/pending``
+still holds ``ntd_tile_flow_supply``. The commits after cae60ff change
+only the documents and the records.
+
+Changes
+~~~~~~~
+
+* Sign-off configuration (a9f6180). The top's ``[[retimed]]`` entry
+  listed every register of the result collector (``u_result.*``), while
+  its reason covers only the ``done`` array, whose elements synthesis
+  and the check's RTL reader number in opposite order. It now lists
+  ``u_result.done``. With no entry the check finds 228 registers that
+  differ, the 36 of ``done`` and 192 that read it through ``deliver``
+  (rtl-none-1); with ``done`` listed it proves the next state of every
+  register (rtl-narrow-2). The result store (2,304 bits), the tags (360
+  bits), the order table (384 bits) and the output registers are thus in
+  the check. The ``[[inserted]]`` entries of both levels name only the
+  scan ports and hold ``scan_en`` at 0, as their reasons say, and no
+  ``[[allow]]`` entry exists.
+* Interface specification (15bce41). ``req_ready`` can wait for
+  ``req_valid``, so a sender raises ``req_valid`` first; requests are
+  taken at most one every three cycles, and by the third edge at which
+  they are offered if no rule holds them. A load held by an armed load is
+  taken within 8 cycles of that load's last beat, and a grid-3 load is
+  held like any other. A fine beat puts the lower x in
+  ``fill_data[63:0]``. The latency and rate figures are for 32 lanes,
+  with the 16-lane figures beside them; an idle block has returned every
+  earlier result, and other arrival patterns are not bounded. The rate
+  holds with ``res_ready`` high. Only writes and fill beats accepted at
+  or after the edge that first samples ``rst_n`` low may be lost at
+  reset, and a request held at the port is taken after reset. After
+  scan, ``rst_n`` is held low before the network and latents are
+  loaded. The handshake outputs come directly from registers.
+* Plan and integration notes (15bce41). The reset logic clears the
+  handshake output registers one edge before reset applies, and the
+  minimum-length argument reads so. The integration notes state that the
+  port budgets count from the strip registers' mean clock arrival, give
+  the reference register's arrival (356.4 ps at SS, 276.0 ps at TT,
+  230.7 ps at FF, flat-16), and carry release 1.3's clock, power, drop,
+  scan and view-check figures.
+
+Sign-off
+~~~~~~~~
+
+Run release-1.3.1-check-1 was ``make signoff`` in a clean clone of
+cae60ff, next to the locked limits, with an empty build folder and an
+empty ``HOME``, on 15 cores. It took 144 minutes, 55 of them beside the CI dry run,
+and ended with exit status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS ntd_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS ntd_top: 31 passed; not applicable: frozen, antenna, faults
+   own checks: all passed
+
+The lock, rebuilt (tile 5 of 5, top 4 of 4) and record (tile 14 of 14,
+top 17 of 17) checks passed. The top's RTL check, with the narrowed
+entry, passed its 6 items. The final DEFs equal release 1.3's, and the
+sign-off figures equal those of release 1.3 (section Release 1.3,
+Sign-off): setup at SS tile +17.65 ps, top +11.36 ps; hold at FF tile
++7.65 ps, top +6.38 ps; power at TT tile 12.130 mW, top 210.37 mW;
+static drop tile 0.43%, top 1.17% (8.2 mV). The committed views, the
+netlists, the tile's GDS and the SPEF of the tile have the sha256 sums
+of release 1.3's table; the top's GDS and SPEF carry their build date.
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+A dry run of ``.ci/run`` in a clean clone of cae60ff with an empty
+``HOME`` and ``CI=true`` ended ``ci: 13 passed, 0 failed`` in 55
+minutes, beside the release check (ci-1.3.1-1).
+
+Open items
+~~~~~~~~~~
+
+* Release 1.3's open items stand (section Release 1.3, Open items),
+  but for the 165-cycle groups case: the interface specification now
+  bounds only a lone texel and twelve texels sent back to back and
+  leaves other arrival patterns unbounded.
+* The 16-lane figures that the interface specification gives (176 and
+  220 cycles, 152 cycles a wave of twelve), the latency of other arrival
+  patterns, the rate with other sink patterns and the bounds on what a
+  reset loses are not measured by a run in the run table. The request
+  pacing, the hold of grid-3 loads and held requests at reset were read
+  from the intake's RTL, and no testbench check is written for the
+  three-cycle request pacing.
+
 Release 1.3
 -----------
 

@@ -12,11 +12,15 @@ and closed for hold at FF.
 
 ![Routed top level: twelve tiles in four columns, the notch to the northeast, SRAMs in the south strip (the flow's route picture of top-spare-3)](doc/images/ntd_top_route.png)
 
-**Status: both levels signed off (release 1.3, commit eb45178).**
-`make signoff`, run as one command in a clean clone of eb45178 with an
+**Status: both levels signed off (release 1.3.1, commit cae60ff).**
+`make signoff`, run as one command in a clean clone of cae60ff with an
 empty build folder, builds both levels from RTL to GDS and their
 hand-off views, gives `SIGNOFF PASS` under the release bars at the tile
-and at the top, and passes the project's own checks (release-1.3-check-2).
+and at the top, and passes the project's own checks
+(release-1.3.1-check-1). Release 1.3.1 keeps release 1.3's layouts,
+brings the result collector's registers into sign-off's
+register-by-register RTL check, and settles silent points of the
+interface specification and the integration notes.
 Release 1.3 gives both levels spare cells for late fixes in the metal
 layers: 24 groups of 13 cells in each tile and 67 in the strip, 4,615 in
 the block, placed by each level's floorplan step (doc/plan.rst, Spare
@@ -36,7 +40,8 @@ spare cells' supply pins are open in the placed tile and join at routing.
 Each figure names its run (`runs/README.rst`). Sign-off figures come
 from tile-record-6 and top-record-7, and flat, clock, scan and cell
 figures from the own checks on the same layouts (flat-15); the clean
-clone's `make signoff` (release-1.3-check-2) gave the same. The figures of
+clones' `make signoff` of releases 1.3 and 1.3.1 (release-1.3-check-2,
+release-1.3.1-check-1) gave the same. The figures of
 earlier releases are in [doc/release.rst](doc/release.rst).
 
 | Target | Limit | Measured | Run |
